@@ -230,10 +230,12 @@ section Verification.
      - high
      - The tx side marks that beat stale and does not count it, so the
        accepted count restarts after it
-     - ``make model`` (migration model). Not yet covered by the testbench:
-       test=resets_core lets the leftover beat leave and checks that no
-       other old beat does, but no run migrates an ONU on that channel
-       before the next clear
+     - test=resets_core (a core reset while channel 1's framer holds a
+       beat, a cell and a register read in the first cycle after the
+       release, then a migration on channel 1 whose last beat is held for
+       3 us: no resume may come before it leaves) and ``make model``
+       (migration model). With the stale beat counted, the bench fails
+       with the resume 1.4 us after the pause
    * - 19
      - HELD_LIMIT had no upper bound. At or above the usable buffer a
        stopped ONU's partial frame and the held cells can fill the buffer,

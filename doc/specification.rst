@@ -1406,8 +1406,12 @@ finding.
        been written into the FIFO by edge 10 after its transfer
    * - resets_core
      - Core resets mid-traffic, during a MIGRATE write, in each cycle of a
-       cell's way to the framer and in each state of a migration, then all
-       three resets together. Seed 1 starts from a random state
+       cell's way to the framer and in each state of a migration. Then a
+       core reset while a stalled framer holds a beat, a cell and a register
+       read in the first cycle after the release, and a migration on that
+       channel whose drain must wait for its own last beat, not count the
+       stale one. Last, all three resets together. Seed 1 starts from a
+       random state
    * - resets_tx_cfg
      - The tx and register-port resets alone, a tx reset in each cycle of
        a crossing and in each state of a migration, a register-port reset
