@@ -6,20 +6,6 @@ synth = "build/cotinga_dqb/synth.v"
 def = "build/cotinga_dqb/final.def"
 gds = "build/cotinga_dqb/final.gds"
 
-# The clock controllers' own flops stay on the PLL clocks through shift, so
-# those clocks keep the specification's period and uncertainty there too
-[[timing.clock]]
-name = "clk_core"
-modes = ["shift"]
-period_ns = 1.0717
-uncertainty_ns = [0.008, 0.0322]
-
-[[timing.clock]]
-name = "clk_tx"
-modes = ["shift"]
-period_ns = 1.6075
-uncertainty_ns = [0.008, 0.0483]
-
 # Modes, functional first
 [[mode]]
 name = "func"
