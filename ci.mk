@@ -8,9 +8,10 @@ CI_JOBS        ?= 4
 
 comma := ,
 
-# Mutants run since the bench passes; CI_MUTANTS=no leaves them out
+# Mutants run since the bench passes, coverage since the RTL freeze;
+# CI_MUTANTS=no leaves both out
 CI_MUTANTS ?= yes
-CI_CHECKS  := lock,design,bench$(if $(filter yes,$(CI_MUTANTS)),$(comma)mutants)
+CI_CHECKS  := lock,design,bench$(if $(filter yes,$(CI_MUTANTS)),$(comma)mutants$(comma)coverage)
 
 CI_STEPS := ci-signoff ci-place ci-floorplan ci-equivalence ci-early
 
@@ -29,7 +30,7 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/count.txt; \
 	test $$failed -eq 0
 
-# Lock, design.json, bench (and mutants) on the RTL
+# Lock, design.json, bench, mutants and coverage on the RTL
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci
 
