@@ -152,6 +152,7 @@ model:
 	$(MAKE) -C model/murphi
 
 include flow/backend.mk
+include flow/timing.mk
 -include tools/equivalence.mk
 -include ci.mk
 -include tb/netlist.mk
@@ -165,10 +166,14 @@ endif
 
 # Whole sign-off: the layout to GDS, the sign-off command, and the project's
 # own checks of the targets that the command does not measure
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
+SIGNOFF_JOBS  ?= 4
+# --record writes the run's figures to runs/signoff.csv; --release applies
+# the release bars
+SIGNOFF_FLAGS ?=
 
 signoff: gds clock-report check-floorplan-final reset-x occ-pulse scan-shift occ-pulse-netlist
-	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 check-floorplan-final: $(FINAL_DB)
 	$(PYTHON) scripts/check_floorplan.py --final $(BUILD_DIR)/final.def

@@ -13,45 +13,66 @@ file mkdir $out
 read_corner_libraries $corner
 read_db $::env(STAGE_DB)
 set ::clock_tree_built 1
+
+# An extracted SPEF is read ahead of the constraints, as sign-off reads it,
+# so that the port budgets take their reference from the routed arrivals
+set extracted [file isfile $::env(PARASITICS)]
+if {$extracted} {
+  read_spef $::env(PARASITICS)
+}
 read_sdc $::env(MODE_SDC)
 source $platform_dir/setRC.tcl
-read_stage_parasitics
+if {$extracted} {
+  set_propagated_clock [all_clocks]
+} else {
+  read_stage_parasitics
+}
 
-# Worst and total slack per capturing clock, over every path group
+# Worst and total slack and endpoint count per capturing clock, over every
+# path group. An endpoint counts once per clock, at its worst path.
 proc slack_table {delay} {
   set worst [dict create]
-  set total [dict create]
-  set failing [dict create]
   foreach group [sta::path_group_names] {
-    set paths [concat \
-      [find_timing_paths -path_delay $delay -path_group $group -group_path_count 1 -sort_by_slack] \
-      [find_timing_paths -path_delay $delay -path_group $group -group_path_count 1000000 \
-         -endpoint_path_count 1 -slack_max 0]]
+    set paths [find_timing_paths -path_delay $delay -path_group $group \
+      -group_path_count 100000000 -endpoint_path_count 1]
     foreach path $paths {
       set clock [get_property $path endpoint_clock]
       set name [expr {$clock eq "" ? "none" : [get_name $clock]}]
+      set pin [get_full_name [get_property $path endpoint]]
       set slack [get_property $path slack]
-      if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
-        dict set worst $name $slack
-      }
-      if {$slack < 0} {
-        dict set total $name [expr {([dict exists $total $name] ? [dict get $total $name] : 0) + $slack}]
-        dict incr failing $name
+      if {![dict exists $worst $name $pin] || $slack < [dict get $worst $name $pin]} {
+        dict set worst $name $pin $slack
       }
     }
   }
-  return [list $worst $total $failing]
+  set table [dict create]
+  dict for {name ends} $worst {
+    set wns ""
+    set tns 0.0
+    set failing 0
+    dict for {pin slack} $ends {
+      if {$wns eq "" || $slack < $wns} {
+        set wns $slack
+      }
+      if {$slack < 0} {
+        set tns [expr {$tns + $slack}]
+        incr failing
+      }
+    }
+    dict set table $name [list $wns $tns $failing [dict size $ends]]
+  }
+  return $table
 }
 
 set table [open $out/timing_${mode}_${corner}.txt w]
-puts $table [format "%-10s %-8s %-6s %-6s %10s %12s %8s" clock mode corner check wns_ps tns_ps failing]
+puts $table [format "%-10s %-8s %-6s %-6s %10s %12s %8s %9s" \
+  clock mode corner check wns_ps tns_ps failing endpoints]
 foreach {delay check} {max setup min hold} {
-  lassign [slack_table $delay] worst total failing
-  foreach clock [lsort [dict keys $worst]] {
-    puts $table [format "%-10s %-8s %-6s %-6s %10.1f %12.1f %8d" $clock $mode $corner $check \
-      [dict get $worst $clock] \
-      [expr {[dict exists $total $clock] ? [dict get $total $clock] : 0}] \
-      [expr {[dict exists $failing $clock] ? [dict get $failing $clock] : 0}]]
+  set rows [slack_table $delay]
+  foreach clock [lsort [dict keys $rows]] {
+    lassign [dict get $rows $clock] wns tns failing endpoints
+    puts $table [format "%-10s %-8s %-6s %-6s %10.1f %12.1f %8d %9d" \
+      $clock $mode $corner $check $wns $tns $failing $endpoints]
   }
 }
 close $table
