@@ -172,7 +172,7 @@ SIGNOFF_JOBS  ?= 4
 # the release bars
 SIGNOFF_FLAGS ?=
 
-signoff: gds clock-report check-floorplan-final reset-x occ-pulse scan-shift occ-pulse-netlist
+signoff: gds handoff clock-report check-floorplan-final reset-x occ-pulse scan-shift occ-pulse-netlist
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 check-floorplan-final: $(FINAL_DB)

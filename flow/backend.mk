@@ -137,30 +137,63 @@ $(REPORTS)/final_clock.png: $(FINAL_DB) flow/clock_image.tcl
 	  || { tail -20 $(LOGS)/final_clock_image.log; exit 1; }
 
 # Hand-off views of the final layout: GDS, netlist, abstract, the mode
-# constraints, and per corner the functional Liberty and the parasitics,
-# each corner in a session of its own
+# constraints, per corner the parasitics, per mode and corner a Liberty model
+# and the timing on those parasitics, and the log of the capture-pulse run on
+# the final netlist. Every layout session loads one corner, and a model
+# session one mode.
 HANDOFF_DIR     := $(BUILD_DIR)/handoff
-HANDOFF_CORNERS := SS FF TT
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_ITEMS   := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_SDCS    := $(foreach mode,$(MODES),constraints/$(mode).sdc) \
                    $(foreach file,environment fast_ports fast_crossings,constraints/$(file).tcl)
+HANDOFF_SPEFS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
+HANDOFF_LIBS    := $(foreach item,$(HANDOFF_ITEMS),$(HANDOFF_DIR)/$(DESIGN)_$(item).lib)
+HANDOFF_TIMING  := $(foreach item,$(HANDOFF_ITEMS),$(HANDOFF_DIR)/timing/timing_$(item).txt)
+HANDOFF_WRITTEN := $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
 HANDOFF_VIEWS   := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).lef \
-                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_func_$(corner).lib) \
-                   $(foreach file,$(HANDOFF_SDCS),$(HANDOFF_DIR)/sdc/$(notdir $(file)))
+                   $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_TIMING) $(HANDOFF_WRITTEN) \
+                   $(foreach file,$(HANDOFF_SDCS),$(HANDOFF_DIR)/sdc/$(notdir $(file))) \
+                   $(HANDOFF_DIR)/occ_netlist.log
+HANDOFF_CHECK_ARGS := --design $(DESIGN) --modes $(MODES) --corners $(HANDOFF_CORNERS)
+
+.PHONY: check-handoff-bad liberty-compare
 
 $(STAMPS)/handoff: FORCE | $(FINAL_DB)
 	$(call stamp,$(FINAL_DB) $(BACKEND_COMMON) flow/handoff.tcl $(CONSTRAINTS),$(TOOL_VERSIONS))
 
 $(HANDOFF_DIR)/$(DESIGN).lef: $(STAMPS)/handoff
-	@mkdir -p $(@D)
-	STAGE_DB=$(FINAL_DB) ABSTRACT_LEF=$@ \
+	STAGE_DB=$(FINAL_DB) HANDOFF_VIEW=abstract HANDOFF_FILE=$@ \
 	  $(call run_pnr,flow/handoff.tcl,$(LOGS)/handoff_lef.log)
 
-$(HANDOFF_DIR)/$(DESIGN)_func_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(STAMPS)/handoff
-	@mkdir -p $(@D)
-	STAGE_DB=$(FINAL_DB) MODE=func CORNER=$* MODE_SDC=constraints/func.sdc \
-	  SDC_COPY_DIR=$(BUILD_DIR)/handoff_sdc/$* \
-	  HANDOFF_LIB=$(HANDOFF_DIR)/$(DESIGN)_func_$*.lib HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$*.spef \
+# One extraction a corner
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(STAMPS)/handoff
+	STAGE_DB=$(FINAL_DB) HANDOFF_VIEW=parasitics HANDOFF_FILE=$@ \
+	  $(call run_pnr,flow/handoff.tcl,$(LOGS)/handoff_spef_$*.log)
+
+# Each Liberty and timing report reads the parasitics of its corner
+$(foreach item,$(HANDOFF_ITEMS),$(eval \
+  $(HANDOFF_DIR)/$(DESIGN)_$(item).lib $(HANDOFF_DIR)/timing/timing_$(item).txt: \
+    $(HANDOFF_DIR)/$(DESIGN)_$(call corner_of,$(item)).spef))
+
+# Liberty of one mode at one corner; the stem is MODE_CORNER
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(STAMPS)/handoff
+	STAGE_DB=$(FINAL_DB) HANDOFF_VIEW=liberty HANDOFF_FILE=$@ \
+	  MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) MODE_SDC=constraints/$(call mode_of,$*).sdc \
+	  SDC_COPY_DIR=$(BUILD_DIR)/handoff_sdc/$* PARASITICS=$(HANDOFF_DIR)/$(DESIGN)_$(call corner_of,$*).spef \
 	  $(call run_pnr,flow/handoff.tcl,$(LOGS)/handoff_$*.log)
+
+# Constraints of one mode as the timer holds them at SS; the stem is the mode
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(STAMPS)/handoff $(HANDOFF_DIR)/$(DESIGN)_SS.spef
+	STAGE_DB=$(FINAL_DB) HANDOFF_VIEW=constraints HANDOFF_FILE=$@ MODE_SDC=constraints/$*.sdc \
+	  PARASITICS=$(HANDOFF_DIR)/$(DESIGN)_SS.spef \
+	  $(call run_pnr,flow/handoff.tcl,$(LOGS)/handoff_sdc_$*.log)
+
+# Timing of each mode at each corner on the hand-off parasitics, with the
+# mode's full constraints
+$(HANDOFF_DIR)/timing/timing_%.txt: $(FINAL_DB) flow/timing_report.tcl
+	STAGE_DB=$(FINAL_DB) PARASITICS=$(HANDOFF_DIR)/$(DESIGN)_$(call corner_of,$*).spef REPORT_DIR=$(@D) \
+	  MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) MODE_SDC=constraints/$(call mode_of,$*).sdc \
+	  $(call run_pnr,flow/timing_report.tcl,$(LOGS)/handoff_timing_$*.log)
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
@@ -174,4 +207,44 @@ $(HANDOFF_DIR)/sdc/%: constraints/%
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The capture-pulse run on the final netlist goes along as evidence, so the
+# log is copied only after that run has passed
+$(HANDOFF_DIR)/occ_netlist.log: occ-pulse-netlist
+	@mkdir -p $(@D)
+	cp $(NETLIST_SIM_DIR)/occ_netlist.log $@
+
 handoff: $(HANDOFF_VIEWS)
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR) $(HANDOFF_CHECK_ARGS)
+
+# The check on a copy of the views with one Liberty emptied, another naming
+# the wrong cell, the fast-corner parasitics missing and the ground pin taken
+# out of the abstract: this target must fail
+HANDOFF_BAD_DIR := build/handoff_bad
+
+check-handoff-bad:
+	rm -rf $(HANDOFF_BAD_DIR)
+	cp -rs $(abspath $(HANDOFF_DIR)) $(HANDOFF_BAD_DIR)
+	cd $(HANDOFF_BAD_DIR) && rm $(DESIGN)_func_TT.lib $(DESIGN)_shift_SS.lib $(DESIGN)_FF.spef $(DESIGN).lef
+	touch $(HANDOFF_BAD_DIR)/$(DESIGN)_func_TT.lib
+	sed 's/cell ("$(DESIGN)")/cell ("$(DESIGN)_top")/' $(HANDOFF_DIR)/$(DESIGN)_shift_SS.lib \
+	  > $(HANDOFF_BAD_DIR)/$(DESIGN)_shift_SS.lib
+	sed '/^  PIN VSS$$/,/^  END VSS$$/d' $(HANDOFF_DIR)/$(DESIGN).lef > $(HANDOFF_BAD_DIR)/$(DESIGN).lef
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF_BAD_DIR) $(HANDOFF_CHECK_ARGS)
+
+# Port arcs of a hand-off Liberty against the block's own timing, and the
+# exceptions that the model leaves out
+COMPARE_MODE   ?= func
+COMPARE_CORNER ?= SS
+COMPARE_PORTS  ?= in_tdata[0] in_tready tx0_tdata[0]
+COMPARE_DIR    := $(REPORTS)/liberty_compare
+COMPARE_ITEM   := $(COMPARE_MODE)_$(COMPARE_CORNER)
+
+liberty-compare: $(HANDOFF_DIR)/$(DESIGN)_$(COMPARE_ITEM).lib
+	STAGE_DB=$(FINAL_DB) COMPARE_STEP=block MODE=$(COMPARE_MODE) CORNER=$(COMPARE_CORNER) \
+	  MODE_SDC=$(BUILD_DIR)/handoff_sdc/$(COMPARE_ITEM)/$(COMPARE_MODE).sdc \
+	  PARASITICS=$(HANDOFF_DIR)/$(DESIGN)_$(COMPARE_CORNER).spef COMPARE_PORTS='$(COMPARE_PORTS)' \
+	  COMPARE_DIR=$(COMPARE_DIR) \
+	  $(call run_pnr,flow/liberty_compare.tcl,$(LOGS)/liberty_compare_block_$(COMPARE_ITEM).log)
+	COMPARE_STEP=model MODE=$(COMPARE_MODE) CORNER=$(COMPARE_CORNER) HANDOFF_LIB=$< COMPARE_DIR=$(COMPARE_DIR) \
+	  $(call run_pnr,flow/liberty_compare.tcl,$(LOGS)/liberty_compare_model_$(COMPARE_ITEM).log)
+	@cat $(COMPARE_DIR)/compare_$(COMPARE_ITEM).txt

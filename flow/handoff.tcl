@@ -1,5 +1,5 @@
-# Hand-off views of the final layout: the abstract, or the Liberty and SPEF
-# of one mode at one corner
+# Hand-off views of the final layout, one a session: the abstract, the
+# parasitics of one corner, or the timing model of one mode at one corner
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/common.tcl
@@ -34,28 +34,53 @@ proc constraints_without_drivers {sdc folder} {
   return [file join $folder [file tail $sdc]]
 }
 
-if {[info exists ::env(ABSTRACT_LEF)]} {
-  # Abstract
-  read_db $::env(STAGE_DB)
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
-} else {
-  set mode $::env(MODE)
-  set corner $::env(CORNER)
+set view $::env(HANDOFF_VIEW)
+set output $::env(HANDOFF_FILE)
+file mkdir [file dirname $output]
 
-  # One corner only, so that each view keeps its own clock-to-output
-  read_corner_libraries $corner
-  read_db $::env(STAGE_DB)
-  set ::clock_tree_built 1
-  read_sdc [constraints_without_drivers $::env(MODE_SDC) $::env(SDC_COPY_DIR)]
-  source $platform_dir/setRC.tcl
+switch -- $view {
+  abstract {
+    read_db $::env(STAGE_DB)
+    write_abstract_lef -bloat_occupied_layers $output
+  }
+  parasitics {
+    read_db $::env(STAGE_DB)
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $output
+  }
+  liberty {
+    set mode $::env(MODE)
+    set corner $::env(CORNER)
 
-  # Parasitics
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $::env(HANDOFF_SPEF)
-  set ::env(PARASITICS) $::env(HANDOFF_SPEF)
-  read_stage_parasitics
+    # Parasitics must come from the corner's extraction
+    if {![info exists ::env(PARASITICS)]} {
+      error "the hand-off Liberty needs PARASITICS, the SPEF of corner $corner"
+    }
 
-  # Timing model
-  write_timing_model -library_name ${design_top}_${mode}_${corner} -cell_name $design_top \
-    $::env(HANDOFF_LIB)
+    # One corner only, so that the model keeps that corner's clock-to-output
+    # The SPEF goes ahead of the constraints, as sign-off reads it, so that
+    # the port budgets take their reference from the routed arrivals
+    read_corner_libraries $corner
+    read_db $::env(STAGE_DB)
+    set ::clock_tree_built 1
+    read_spef $::env(PARASITICS)
+    read_sdc [constraints_without_drivers $::env(MODE_SDC) $::env(SDC_COPY_DIR)]
+    set_propagated_clock [all_clocks]
+
+    write_timing_model -library_name ${design_top}_${mode}_${corner} -cell_name $design_top $output
+  }
+  constraints {
+    # The mode's constraints as the timer holds them on the final netlist,
+    # with the port references resolved, so that the chip needs none of the
+    # files that they source
+    read_corner_libraries SS
+    read_db $::env(STAGE_DB)
+    set ::clock_tree_built 1
+    read_spef $::env(PARASITICS)
+    read_sdc $::env(MODE_SDC)
+    write_sdc -no_timestamp $output
+  }
+  default {
+    error "unknown hand-off view $view"
+  }
 }
