@@ -104,3 +104,11 @@ slow corner in the modes named, in ps. Area is standard cells and taps.
      - 2 edges over adjusted capacity, free tracks
      - 0
      - 7,856
+   * - 12 locked limits, timing per mode
+     - GDS (layout of run 11), SIGNOFF PASS with the locked limits
+     - +109.6 (SS)
+     - 0
+     - +8.7 (FF)
+     - not rerun (layout of run 11)
+     - 0
+     - 7,856
