@@ -78,13 +78,19 @@ $(FINAL_DB): $(STAMPS)/final
 final: $(FINAL_DB) final-reports
 
 final-reports: $(foreach item,$(MODE_CORNERS),$(REPORTS)/final/timing_$(item).txt) \
-               $(REPORTS)/final.png $(REPORTS)/final_clock.png
+               $(REPORTS)/final.png $(REPORTS)/final_clock.png $(REPORTS)/final_supply.png
 	@cat $(REPORTS)/final/size.txt $(foreach item,$(MODE_CORNERS),$(REPORTS)/final/timing_$(item).txt)
 
 $(REPORTS)/final.png: $(FINAL_DB)
 	IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/image.tcl > $(LOGS)/final_image.log 2>&1 \
 	  || { tail -20 $(LOGS)/final_image.log; exit 1; }
+
+# The supply straps that the chip joins, over the cells and macros
+$(REPORTS)/final_supply.png: $(FINAL_DB) flow/image.tcl
+	IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_FILE=$@ IMAGE_LAYERS=M7 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/image.tcl > $(LOGS)/final_supply_image.log 2>&1 \
+	  || { tail -20 $(LOGS)/final_supply_image.log; exit 1; }
 
 # GDS from the final DEF and the kit's cell layouts
 $(FINAL_GDS): $(FINAL_DB) scripts/def_to_gds.py
