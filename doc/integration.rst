@@ -3,94 +3,168 @@ Cotinga-DQB integration notes
 ===============================
 
 ``cotinga_dqb`` is a flat hard block, one per PON port, so the OLT chip
-places four of them, each 208.872 x 194.400 um (runs/02). Each sits
-between the traffic manager, which is across the die to its west, and four
-abutting XGTC framers on its east edge. The register port, the test pins,
-the clocks and the resets enter on the south edge. Its ports and registers
-are specified in *Cotinga-DQB interface*, and its design in *Cotinga-DQB
+places four of them. Each is 208.872 x 194.400 um. It sits between the
+traffic manager, which is across the die to its west, and four abutting
+XGTC framers on its east edge. The register port, the test pins, the clocks
+and the resets enter on the south edge. Its ports and registers are
+specified in *Cotinga-DQB interface*, and its design in *Cotinga-DQB
 specification*.
+
+Layout figures are from run 13, ``make signoff`` with ``--record`` at
+commit cd68ece, which moved the supply pins to M7 straps and gave the table
+macros M5 straps of their own. We read pin positions, supply shapes, chains
+and port register clock arrivals from its final layout, and the hand-off
+views are its own. Positions are in um from the block's lower-left corner,
+unrotated.
 
 
 Clocks
 ======
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 16 32 40
-
-   * - Pin
-     - Frequency
-     - Source
-     - Relation
-   * - ``clk_core``
-     - 933.12 MHz
-     - core PLL, 6 x 155.52 MHz
-     - clock of the traffic-manager interface
-   * - ``clk_tx``
-     - 622.08 MHz
-     - PON transmit PLL, 9.95328 Gb/s over 16 bits
-     - asynchronous to clk_core, clock of the framers
-   * - ``clk_cfg``
-     - 125 MHz
-     - control plane
-     - asynchronous to both
-   * - ``scan_clk``
-     - 100 MHz
-     - tester pin
-     - test only
+============  ==========  ===========================================  ==================================
+Pin           Frequency   Source                                       Relation
+============  ==========  ===========================================  ==================================
+``clk_core``  933.12 MHz  core PLL, 6 x 155.52 MHz                     traffic-manager interface
+``clk_tx``    622.08 MHz  PON transmit PLL, 9.95328 Gb/s over 16 bits  framers, asynchronous to clk_core
+``clk_cfg``   125 MHz     control plane                                asynchronous to both
+``scan_clk``  100 MHz     tester                                       test only
+============  ==========  ===========================================  ==================================
 
 Inside the block each fast clock passes its own clock controller and a
-tree built to reach every sink within 350 ps of the pin at SS, with 80 ps
-skew, in every mode. The port budgets below count from the mean arrival at
-the block's own port registers, so the chip's spine must deliver the traffic
-manager's and the framers' port flops at that arrival. Where the spine
-arrives at 350 ps, the chip pads the block's clock feed by the difference
-(about 40 to 60 ps at SS for the routed block below). The block's clk_cfg
-tree has no insertion target.
+tree built to reach every sink within 350 ps of the pin at SS, with at most
+80 ps skew, in every mode. In run 13 the latest clk_core sink (a cell bank
+macro's clock pin) is at 318.0 ps at SS with 31.9 ps skew, and the latest
+clk_tx sink at 301.6 ps with 5.2 ps skew. The clk_cfg tree has no insertion
+target.
 
-The routed block of runs/10 stays under that figure (``make
-clock-report``). At SS clk_core reaches its sinks by 312.6 ps in func and
-capture and by 302.2 ps in shift, and clk_tx by 296.1 and 290.5 ps. Skew is
-26.7 ps for clk_core and 9.7 ps for clk_tx in every mode. At FF the latest
-arrivals are 187.4 ps (clk_core) and 171.5 ps (clk_tx).
+For the chip, the arrival that counts is the one at the port registers, the
+flops that take an input pin or drive an output pin through logic alone.
+We traced them in the final netlist of run 13 (314 on clk_core and 164 on
+clk_tx, as the sign-off command counts them) and took their late arrival
+from the per-sink tables of its clock report. Capture gives the same
+figures as func.
+
+.. table:: Late clock arrival at the port registers, func and capture, run 13, ps
+
+   ========  ======  =====  ==============  ==============================
+   Clock     Corner  Mean   Range           Padding to a 350 ps spine
+   ========  ======  =====  ==============  ==============================
+   clk_core  SS      293.7  286.8 to 297.6  56
+   clk_core  FF      175.8  169.1 to 179.0  about 34, scaled from SS
+   clk_tx    SS      299.3  297.3 to 301.6  51
+   clk_tx    FF      171.9  169.8 to 174.0  about 29, scaled from SS
+   ========  ======  =====  ==============  ==============================
+
+The spine reaches the traffic manager's and the framers' port flops at
+350 ps at SS, 51 to 56 ps after the block's port registers. The port
+budgets assume both ends of a port clocked together, so an early block
+clock costs the neighbour that much on the setup of every block input and
+on the hold of every block output, and the chip should pad the block's
+clk_core feed by about 56 ps and its clk_tx feed by about 51 ps at SS. The
+pad delays a whole domain, and the crossings inside are bounded without
+clock latency, so the block's own timing does not change. A buffer pad
+scales with the corner about as the tree does (about 34 and 29 ps at FF),
+which the chip team must check against the spine's FF arrival. In shift the
+port registers see ``scan_clk`` 7 to 11 ps earlier than the PLL clocks in
+func, which needs no padding against the 5 ns test budgets.
+
+
+Pins
+====
+
+Every signal pin is a 0.024 x 0.084 um shape at the die edge, on M4 on the
+west and east edges and on M5 on the south edge. The north edge has no
+pins. Neighbouring pins are at least 0.288 um apart (six tracks), and most
+groups are packed at exactly that pitch. The pin placer chose the order
+within each group, except that ``in_tdata`` is held in bit order and each
+framer's port is kept together. The abstract gives the exact position of
+every pin.
+
+=========================  =========  ====  ===========================  ============================  =======  ===========
+Interface                  Side       Pins  First pin                    Last pin                      Extent   Pitch
+=========================  =========  ====  ===========================  ============================  =======  ===========
+``in_*`` inputs            west, M4    298  ``in_tvalid``, y 56.460      ``in_tdata[255]``, y 141.996   85.536  0.288
+``in_*`` outputs           west, M4     15  ``in_xoff[3]``, y 43.788     ``in_pause_on``, y 52.140       8.352  0.288, gaps
+``tx0_*``                  east, M4     29  ``tx0_tlast``, y 147.756     ``tx0_tuser[0]``, y 155.820     8.064  0.288
+``tx1_*``                  east, M4     29  ``tx1_tlast``, y 135.372     ``tx1_tuser[0]``, y 143.436     8.064  0.288
+``tx2_*``                  east, M4     29  ``tx2_tlast``, y 54.156      ``tx2_tuser[0]``, y 62.220      8.064  0.288
+``tx3_*``                  east, M4     29  ``tx3_tuser[0]``, y 18.444   ``tx3_tlast``, y 26.508         8.064  0.288
+``cfg_*``, 70 of 77        south, M5    70  ``cfg_rdata[8]``, x 47.532   ``cfg_addr[7]``, x 69.708      22.176  0.288, gaps
+Clocks                     south, M5     4  ``clk_cfg``, x 90.444        ``clk_tx``, x 196.716         106.272  single pins
+Resets                     south, M5     3  ``rst_cfg_n``, x 72.876      ``rst_tx_n``, x 186.924       114.048  single pins
+``scan_out`` and controls  south, M5    20  ``scan_out[0]``, x 92.748    ``scan_domain[1]``, x 98.220    5.472  0.288
+``scan_in``                south, M5    16  ``scan_in[0]``, x 133.068    ``scan_in[9]``, x 144.300      11.232  0.288, gap
+=========================  =========  ====  ===========================  ============================  =======  ===========
+
+Within each group the pins run from south to north, or from west to east,
+in this order:
+
+* The ``in_*`` inputs start with ``in_tvalid``, ``in_tuser[7:0]``,
+  ``in_tlast`` and ``in_tkeep`` in the placer's order, followed by
+  ``in_tdata[0]`` to ``in_tdata[255]``, with no gaps.
+* The ``in_*`` outputs are ``in_xoff[3:0]``, ``in_tready``,
+  ``in_pause_valid``, ``in_pause_onu[7:0]`` and ``in_pause_on``, with gaps
+  below ``in_tready``.
+* ``tx0_*`` to ``tx2_*`` each run ``tlast``, ``tready``, ``tvalid``,
+  ``tdata[15:0]``, ``tkeep[1:0]``, ``tuser[7:0]``, with no gaps, and
+  ``tx3_*`` runs in the reverse order.
+* The register port is in the placer's order, not by bit. Its seven unread
+  bits lie apart, ``cfg_wdata[30:25]`` at x 4.044 to 5.484 and
+  ``cfg_wdata[31]`` at x 91.308.
+* The clocks are ``clk_cfg``, ``clk_core`` (x 103.452), ``scan_clk``
+  (x 105.420) and ``clk_tx`` under the east strip, and the resets
+  ``rst_cfg_n``, ``rst_core_n`` (x 92.460) and ``rst_tx_n``.
+* ``scan_out`` is in the text order of the names (0, 10 to 15, 1 to 9),
+  with ``scan_domain[0]``, ``scan_en``, ``scan_mode`` and
+  ``scan_domain[1]`` among its pins and no gaps. ``scan_in`` runs 0, 10 to
+  15 and 1 up to x 135.084, then 2 to 9 from x 142.284.
+
+``clk_core`` and ``scan_clk`` are 1.968 um apart at the middle of the south
+edge, so that both feeds of the core controller are equally long. The chip
+should bring the two to their pins over matched routes for the same reason.
 
 
 Port budgets
 ============
 
-The block assumes these delays outside it, measured from the spine-matched
-clock at SS with a 5% derate. Every input is driven by the equivalent of a
-BUFx4 and every port carries 5 fF.
+Every input is taken to be driven by a BUFx4_ASAP7_75t_R, and every port
+carries 5 fF. A budget is the largest input or output delay allowed outside
+the block, with 0 as the smallest for hold. It counts from the clock edge
+at a ``-reference_pin`` that the sign-off command's helper
+(``at_mean_arrival``) picks, the clock pin of the register nearest the mean
+arrival over all registers of that clock at every corner, macros and clock
+gates left out. So the budgets count from the block's average register
+arrival, not from the clock pin. In run 13 the reference was at 280.0 ps
+(clk_core), 275.9 ps (clk_tx) and 260.2 ps (clk_cfg) at SS in func, and
+269.8 ps for ``scan_clk`` in shift, midway between early and late arrival.
+The sign-off check holds each port register within 5% of the clock period
+of that mean, and the worst at SS were 10.1 ps (clk_core) and 6.4 ps
+(clk_tx). Ports
+without a clocked budget get a bound from or to the pin
+(``set_max_delay -ignore_clock_latency``, no hold check). *Cotinga-DQB
+specification*, section Timing budgets, derives the share left inside.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 12 16 16 32
+=======  ==================================================  ===================  ===========  ===========
+Mode     Ports                                               Counts from          Outside, ps  Hold
+=======  ==================================================  ===================  ===========  ===========
+func     ``in_*``, both directions                           clk_core, mean       697          min 0
+func     ``txC_*``, both directions                          clk_tx, mean         640          min 0
+func     ``cfg_*``, both directions                          clk_cfg, mean        4,000        min 0
+func     ``rst_core_n``, ``rst_tx_n``, ``rst_cfg_n``,        the pin, bound       1,071.7      not checked
+         ``scan_en``
+func     ``scan_in``                                         the pin, bound       5,000        not checked
+shift    every data input, reset and ``scan_in``, and        scan_clk, mean       5,000        min 0
+         every output
+shift    ``scan_domain``                                     the pin, bound       5,000        not checked
+capture  ``in_*`` and ``txC_*``                              as in func           697, 640     min 0
+capture  ``cfg_*`` and ``rst_cfg_n``                         scan_clk, mean       5,000        min 0
+capture  ``rst_core_n``, ``rst_tx_n``, ``scan_domain``,      the pin, bound       5,000        not checked
+         ``scan_in``
+capture  ``scan_out``                                        to the pin, bound    5,000        not checked
+=======  ==================================================  ===================  ===========  ===========
 
-   * - Interface
-     - Edge
-     - Outside, ps
-     - Inside, ps
-     - Note
-   * - ``in_*`` (ingress and feedback)
-     - west
-     - 697 each way
-     - 343
-     - The traffic manager's port flops are fixed
-   * - ``txC_*`` (egress)
-     - east
-     - 640 each way
-     - 920
-     - Abutting framers
-   * - ``cfg_*``
-     - south
-     - 4,000 each way
-     - 3,760
-     - Half the clk_cfg period
-   * - test ports, in shift and capture
-     - south
-     - 5,000 each way
-     - 4,700
-     - Against scan_clk
+``scan_mode`` is held by case analysis in every mode (0 in func, 1 in the
+test modes), and so is ``scan_en`` in shift (1) and capture (0).
 
 Inside the block every ``in_*`` input and every output of the two fast
 interfaces is a flop next to its pin. ``in_tready`` also passes an AND gate
@@ -103,146 +177,300 @@ Resets
 ======
 
 ``rst_core_n``, ``rst_tx_n`` and ``rst_cfg_n`` are active low and
-asynchronous at the pins, and each is synchronized inside by two flops of
-its own domain. Each must be held low for at least 200 ns, with all three
-clocks running. No order between them is required, and any of them can be
-asserted alone at any time. What each does alone is given in the
-specification.
+asynchronous at the pins. Each passes a two-flop synchronizer of its own
+domain, acts two or three cycles of that clock after the pin falls and ends
+as long after it rises. The logic uses them synchronously, so all three
+clocks must run while any reset is asserted. Each reset must be held low
+for at least 200 ns, five times the longest that the crossings need.
 
-* After ``rst_core_n`` rises the block initializes for 256 core cycles
-  (275 ns). During that time it sends a resume event for every ONU, 0 to
-  255 in order, one per cycle. The traffic manager must take events from
-  the first cycle after the reset. ``in_tready`` first rises after the last
-  of them.
-* The framers are expected to share ``rst_tx_n``. The block drops
-  ``txC_tvalid`` at once in its tx reset, even with a beat pending.
-* The register host is expected to share ``rst_cfg_n`` and drop
-  ``cfg_req`` in it. An access that was acknowledged before a core reset
-  keeps ``cfg_ack`` high until the host drops ``cfg_req``.
+==============  ==============  ==========================================================
+Reset           Crossings need  What it does alone
+==============  ==============  ==========================================================
+``rst_core_n``  32 ns           Empties the buffer and returns queues, migration slots,
+                                counters and registers to reset. ``in_tready`` is low from
+                                the first reset cycle, and the egress FIFOs are cleared.
+                                After release the block initializes for 256 core cycles
+                                (275 ns) and sends a resume for ONUs 0 to 255, one per
+                                cycle, before ``in_tready`` first rises
+``rst_tx_n``    3.2 ns          ``txC_tvalid`` falls in the first reset cycle, even with a
+                                beat pending, and the beats in each FIFO and output
+                                register are lost. The core keeps its queues
+``rst_cfg_n``   40 ns           ``cfg_ack`` falls and ``cfg_req`` is ignored. Registers
+                                keep their values. An access the core had already taken
+                                finishes without an acknowledge
+==============  ==============  ==========================================================
 
-The specification derives the shortest resets that the crossings need,
-all well below the 200 ns, and lists one known weakness: a tx reset that
-lands just as the FIFO clear of a core reset is ending.
+No order of release is required, and any reset may be asserted alone at
+any time. The framers are expected to share ``rst_tx_n``, and the register
+host to share ``rst_cfg_n`` and drop ``cfg_req`` in it. The traffic manager
+must take events from the first cycle after a core reset. An access
+acknowledged before a core reset keeps ``cfg_ack`` high until the host
+drops ``cfg_req``, and none is acknowledged during initialization.
+
+The one weak case is a tx reset asserted just as the FIFO clear of a core
+reset is ending, which happens within the 275 ns of initialization and can
+lose the beats of one more core cycle. The chip can avoid it by not
+asserting ``rst_tx_n`` alone during that time. The case and the full
+effect of each reset are in *Cotinga-DQB specification*, section Resets,
+and *Cotinga-DQB interface*, section Resets at the ports.
 
 In the test modes (``scan_mode`` high) each reset pin bypasses its
 synchronizer and acts at once on the logic of its domain. The gate on
 ``in_tready`` still takes the synchronizer's flop, so no path runs from a
-reset pin to ``in_tready`` through logic alone. The tester holds the resets
-high in shift.
+reset pin to ``in_tready`` through logic alone.
 
 
-Test mode
-=========
+Test
+====
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 12 12 60
+=======  =============  ===========  ===============================================================
+Mode     ``scan_mode``  ``scan_en``  Clocks
+=======  =============  ===========  ===============================================================
+func     0              any          PLL clocks and clk_cfg
+shift    1              1            ``scan_clk`` in every domain
+capture  1              0            two PLL pulses in the domain that ``scan_domain`` selects, and
+                                     the cfg domain on ``scan_clk``
+=======  =============  ===========  ===============================================================
 
-   * - Mode
-     - ``scan_mode``
-     - ``scan_en``
-     - Clocks
-   * - func
-     - 0
-     - any
-     - PLL clocks and clk_cfg
-   * - shift
-     - 1
-     - 1
-     - ``scan_clk`` in every domain
-   * - capture
-     - 1
-     - 0
-     - Two PLL pulses in the domain selected by ``scan_domain``, and the
-       cfg domain on ``scan_clk``
+Each fast domain has its own clock controller. In capture it passes the
+fall of ``scan_en`` through a two-flop synchronizer on its PLL clock and
+then lets exactly two full PLL pulses through its clock gate, within six
+PLL cycles of the fall (6.4 ns for clk_core, 9.6 ns for clk_tx). The
+controllers' own flops run on the PLL clocks and are not in the chains, so
+both PLLs must run throughout test. A tester pattern runs as follows:
 
-The block has 16 scan chains of 620 to 621 flops (runs/10), on
-``scan_in[15:0]`` and ``scan_out[15:0]``. ``scan_out`` is low in functional
-mode. A shift through the final netlist checks the chains and
-``scan_out``, and a simulation of the same netlist checks the two capture
-pulses of each controller (runs/10). The tester must follow these rules:
+1. Keep clk_core and clk_tx running and ``scan_clk`` low, hold the three
+   resets high while shifting, and raise ``scan_mode``.
+2. Set ``scan_domain`` for the pattern, with exactly one bit set (bit 0
+   clk_core, bit 1 clk_tx), or none to capture the cfg domain.
+3. Raise ``scan_en`` while ``scan_clk`` is low, and shift 621 cycles of
+   ``scan_clk`` at up to 100 MHz.
+4. Stop ``scan_clk`` low and drop ``scan_en``. The selected controller
+   gives its two pulses. For a cfg pattern give one ``scan_clk`` pulse
+   instead, and otherwise keep ``scan_clk`` low. Hold ``scan_domain``,
+   ``rst_core_n`` and ``rst_tx_n`` still.
+5. Keep ``scan_en`` low for at least 20 ns, then raise it with ``scan_clk``
+   low and shift the response out while the next pattern shifts in.
 
-* ``scan_clk`` is low whenever ``scan_en`` changes, so that each controller
-  switches between two quiet clocks.
-* Each capture pattern sets exactly one bit of ``scan_domain`` (bit 0
-  clk_core, bit 1 clk_tx), or none for a pattern that captures the cfg
-  domain with one ``scan_clk`` pulse.
-* After ``scan_en`` falls, the controller of the selected domain passes it
-  through a two-flop synchronizer and then gives its two pulses, six PLL
-  cycles in all (9.6 ns for clk_tx). ``scan_en`` stays low for at least
-  20 ns before it rises again.
-* Both PLLs run during capture. The controllers' own flops run on the PLL
-  clocks and are not in the chains.
+``scan_clk`` must be low whenever ``scan_en`` changes, so that each
+controller's mux switches between two quiet clocks.
+
+The 16 chains hold 9,922 flops, chain *i* from ``scan_in[i]`` to
+``scan_out[i]``. Each flop feeds the next from its inverted output, so the
+two chains of odd length invert. Where a chain passes from one domain to
+the next, a lockup latch (DLLx1) on the launching clock sits between them,
+two in all. ``scan_out`` is held low by ``scan_mode`` in functional mode.
+We counted the chains in the final layout of run 13 and its stitch report.
+
+=================  ===============  ==============================  ======================
+Chains             Flops each       Domains, from ``scan_in``       Lockup latch
+=================  ===============  ==============================  ======================
+0                  620              230 clk_tx, then 390 clk_core   ``scan_lockup_0_0``
+1 to 6, 8 to 14    620              clk_core                        none
+7                  621, inverting   clk_core                        none
+15                 621, inverting   547 clk_core, then 74 clk_cfg   ``scan_lockup_15_0``
+=================  ===============  ==============================  ======================
+
+In run 13 a shift through the final netlist compared 16,398 bits over all
+16 chains, and a simulation of that netlist saw exactly two pulses from
+each controller and none in the other domain. Both run without delays, so
+the timing rests on the shift and capture sign-off.
 
 
 Power
 =====
 
-The power analysis of the routed block with the activity of the workload
-run gives 63.7 mW at TT, of which 48.7 mW is the macros' stated figures
-(runs/10). The macro figures below are those the IR-drop analysis takes.
+The supply pins ``VDD`` and ``VSS`` are the top straps of the block's own
+grid, 38 vertical M7 shapes each, 0.288 um wide on a 5.4 um pitch, with
+each VSS shape 0.384 um west of its VDD shape. Every shape runs the height
+of the core (read from the final layout of run 13).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
+=======  ========  ==================  ==================
+Net      Shapes    Centres, x          Extent, y
+=======  ========  ==================  ==================
+``VDD``  38 on M7  4.544 to 204.344    2.151 to 192.249
+``VSS``  38 on M7  4.160 to 203.960    2.151 to 192.249
+=======  ========  ==================  ==================
 
-   * - Item
-     - SS, mW
-     - Source
-   * - Four cell banks
-     - 12.0
-     - 3.0 each, given
-   * - Four link memories
-     - 3.2
-     - 0.8 each, given
-   * - Two table macros
-     - 2.0
-     - 1.0 each, given
+Beneath them the grid has M1 and M2 rails along the rows, vertical M5
+straps 0.12 um wide on a 5.4 um pitch and horizontal M6 straps 0.288 um
+wide on a 5.4 um pitch. The M6 straps join the M7 pins through V6 cuts at
+an 80 nm pitch. The two table macros get M5 straps of their own, 0.12 um
+wide on a 1.08 um pitch, and every macro's M4 supply pins are joined to the
+M5 straps above it.
 
-Static IR drop inside the block is held to 3% of 0.63 V (18.9 mV) per
-rail, and runs/10 measured 2.37% (15.0 mV). That is the block's share, and
-the chip's grid adds its own drop on top. The block's supply pins are on M6.
+=========================================  ==================  ============
+Figure, run 13                             Value               Limit
+=========================================  ==================  ============
+Power on the workload run, func, SS        63.7 mW
+Of which the ten macros                    48.7 mW, estimate
+Static IR drop, VDD                        0.94% (5.9 mV)      3% (18.9 mV)
+Static IR drop, VSS                        0.92% (5.8 mV)      3% (18.9 mV)
+=========================================  ==================  ============
+
+Both rails see their largest drop at the first of the two table macros.
+
+The power analysis takes the activity of the testbench's workload run, four
+channels at line rate through one migration, at SS, the corner of the
+specification's power and IR-drop limits. The macros have no real power
+views, so their share rests on their typical-only views and the figures
+stated for them (17.2 mW for the ten at SS). The IR-drop analysis holds every M7 pin shape, 38 of each
+net, at the ideal supply, so the chip must connect every one of them. The
+3% is the block's share, and the chip's grid adds its own drop on top.
+
+
+Routing over the block
+======================
+
+The block routes its signals on M2 to M7, and its grid uses M1, M2 and M5
+to M7. In run 13 the signal wire length is 67.0 mm on M2, 138.4 mm on M3,
+105.8 mm on M4, 125.0 mm on M5, 106.5 mm on M6 and 71.3 mm on M7, with none
+on M1, M8 or M9.
+
+The abstract blocks M1 to M7, and the threshold-voltage layers, over the
+whole block from corner to corner, so the chip routes over the block on M8
+and M9 only. The chip joins its supply from M8 onto the M7 pin straps with
+V7. An M8 strap across the block meets a pin strap of its net every 5.4 um.
+We have not tried this connection at chip level.
 
 
 Hand-off views
 ==============
 
+``make handoff`` writes these views of the final layout. Those described
+here are run 13's.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 18 42 40
 
    * - View
-     - Content
+     - Covers
+     - Leaves out
    * - GDS
-     - Final layout, with the macros merged
-   * - LEF
-     - Abstract with pins on M4 (west and east) and M5 (south), and supply
-       pins on M6
-   * - Liberty
-     - Timing model of the block per mode and corner (SS and FF), made
-       from constraints without the driving-cell lines
-   * - Netlist
-     - Routed netlist with scan chains stitched
-   * - SPEF
-     - Extracted parasitics at each corner
-   * - SDC
-     - One file per mode: func, shift and capture
+     - The final layout, with the kit's cell layouts and every wire and via
+     - The three SRAM macro types are empty cells, since the kit ships
+       them without layout
+   * - Final netlist
+     - Every instance, with chains, lockup latches, tree and repair
+       buffers, and tap, fill and decap cells
+     - Supply connections
+   * - Abstract LEF
+     - Size, every signal pin with its layer and shape, the 38 M7 straps of
+       each supply pin, and blockages on M1 to M7 over the whole block
+     - Inner shapes, so no partial use of M1 to M7 over the block, and
+       antenna data, which the kit does not define
+   * - Liberty, func, shift and capture at SS, TT and FF
+     - A timing model per mode and corner, from the final layout with the
+       hand-off parasitics, propagated clocks, and the 5% derate in the
+       setup and hold arcs of the inputs
+     - The 5% derate on the output arcs, some exceptions and port bounds
+       (below), and the driving cell
+   * - SPEF, SS, TT and FF
+     - Parasitics of every net, from our extraction
+     - ASAP7 has one set of extraction rules, so the three carry the same
+       values
+   * - Source constraints, func, shift and capture
+     - The mode files and the files they source for the environment, the
+       fast ports and the fast crossings, with the reason for every
+       exception
+     - The sign-off command's helper that they source for the clock
+       reference, which a reader outside the project must supply or replace
+   * - Written constraints, func, shift and capture
+     - Each mode's constraints as the timer holds them on the final layout,
+       with every port reference resolved at SS. They are self-contained,
+       so the chip needs no file that they source
+     - The reasons for the exceptions, which stay in the source constraints
+   * - Timing reports per mode and corner
+     - Setup and hold per capturing clock, with the mode's full constraints
+       and the hand-off parasitics
+     - Paths through the macros are estimates (below)
+   * - Capture-pulse log
+     - The two-pulse check of each controller on the final netlist
+     - Delays, as described under Test
 
-The Makefile builds these views from a clean checkout. Run 10 built the
-layout to GDS from an empty build folder and passed the whole sign-off,
-with setup slack +109.6 ps at SS and hold slack +8.7 ps at FF. The other
-views have not yet been built through ``make handoff``.
+Each timing model is written from a copy of the mode's constraints without
+``set_driving_cell``, because the model would otherwise count the port's
+driving cell into every arc from that port, the clock ports' included. The
+chip times the ports with its own drivers. The written constraints still
+name the block's driving cell and 5 fF port loads, which the chip replaces
+with its own.
+
+We timed the functional model at SS against the block itself, with the same
+parasitics and constraints (``make liberty-compare``, run 13). The input
+setup and hold arcs agree exactly. The output arcs are written without the
+block's 5% derate. With it (late delays times 1.05, early times 0.95) they
+agree with the block within 0.8 ps, so the chip must apply the same 5% cell
+derate to the model.
+
+.. table:: Functional model against the block, SS, run 13, ps (rise / fall)
+
+   ================  =====  =============  ====================  =============  ===========
+   Port              Arc    Model          Model with 5% derate  Block          Difference
+   ================  =====  =============  ====================  =============  ===========
+   ``in_tdata[0]``   setup  -73.5 / -63.6  -73.5 / -63.6         -73.5 / -63.6  0.0 / 0.0
+   ``in_tdata[0]``   hold   147.7 / 148.2  147.7 / 148.2         147.7 / 148.2  0.0 / 0.0
+   ``in_tready``     max    405.3 / 407.6  425.6 / 428.0         425.1 / 427.5  0.5 / 0.5
+   ``in_tready``     min    375.6 / 379.9  356.8 / 360.9         357.0 / 361.2  -0.2 / -0.3
+   ``tx0_tdata[0]``  max    446.4 / 437.6  468.7 / 459.4         468.2 / 458.6  0.5 / 0.8
+   ``tx0_tdata[0]``  min    426.1 / 417.9  404.8 / 397.0         405.1 / 397.0  -0.3 / 0.0
+   ================  =====  =============  ====================  =============  ===========
+
+An input's setup and hold count from the clock edge at the block's clock
+pin, and an output's delay is its arrival after that edge. The model does
+not carry every exception of the functional constraints. The clock
+crossings' bounds are left out, which changes no port arc. The bounds from
+the asynchronous pins become plain setup arcs to the capturing clock, so
+the chip must restate them in its own constraints, taking them from the
+written constraints. Their hold false paths stay in the model.
+
+.. table:: Exceptions of the functional constraints in the model
+
+   ==================================================  ================  ==========================
+   Exception                                           In the model      The chip
+   ==================================================  ================  ==========================
+   1,071.7 ps bounds without clock latency, and hold   left out          nothing, no port arc
+   false paths, between clk_core and clk_tx and                          changes
+   between clk_core and clk_cfg
+   1,071.7 ps bound without clock latency from         a plain setup     restates the bound
+   ``rst_core_n``, ``rst_tx_n``, ``rst_cfg_n`` and     arc
+   ``scan_en``
+   5,000 ps bound without clock latency from           a plain setup     restates the bound
+   ``scan_in``                                         arc
+   ==================================================  ================  ==========================
+
+The test-mode models serve the scan ports, which the functional model does
+not time (it has no ``scan_out`` arc, and its ``scan_in`` arcs are only the
+lost bound). Against ``scan_clk`` at SS the shift model gives ``scan_in[0]``
+a setup of 4.2 / 6.6 ps and a hold of 76.8 / 88.1 ps (rise / fall), equal to
+the block, and ``scan_out[0]`` a delay of 730.7 / 754.1 ps max and
+696.6 / 720.1 ps min. With the 5% derate these agree with the block within
+0.8 ps (``make liberty-compare``, shift mode, run 13). The shift model too
+turns a bound into a setup arc, the 5,000 ps from ``scan_domain``, which the
+chip restates. The capture model's ``in_*`` and ``tx*`` arcs equal the
+functional model's in run 13. It differs on the register port, where
+``cfg_*`` and ``rst_cfg_n`` are timed against ``scan_clk``, on ``scan_out``,
+and on the lost bounds, which follow the capture constraints (5,000 ps from
+``rst_core_n``, ``rst_tx_n``, ``scan_domain`` and ``scan_in``, and none from
+``scan_en``, which case analysis holds low). The chip restates these as in
+func.
+
+The hand-off SPEF comes from our extraction, which differs from the one
+that the sign-off command makes for itself. In run 13 our SPEF gives the
+functional mode at SS a setup slack of +100.5 ps on clk_core and +453.9 ps
+on clk_tx, and a hold slack of +28.5 and +35.7 ps, against +101.1, +456.9,
++27.8 and +34.6 ps on the sign-off run's own extraction. Our SPEF is thus
+up to 3.0 ps pessimistic for setup and up to 1.1 ps optimistic for hold.
 
 
 What is estimated
 =================
 
-* Every path into or out of an SRAM macro. The fakeram views are typical
+* Every path into or out of an SRAM macro. The macro views are typical
   only, so the constraints give the macros a 10% derate in place of a real
   SS view. This covers the T1 leg of the queue pipeline, the crossbar and
   hold into the macros.
-* The macro power figures (3.0, 0.8 and 1.0 mW), which are given, not
-  derived from the views.
-* The hold margin at FF, 8.7 ps (runs/10).
-* The clock insertion split by segment. The routed totals are measured
-  (runs/10), but not each segment.
+* The hold margin at FF, 9.0 ps (run 13).
+* The macros' power, and with it the total power and the IR drop.
+* The clock insertion by segment, of which only the routed totals are
+  measured, and the padding at FF, which assumes the pad scales as the tree.

@@ -112,3 +112,11 @@ slow corner in the modes named, in ps. Area is standard cells and taps.
      - not rerun (layout of run 11)
      - 0
      - 7,856
+   * - 13 supply pins on M7
+     - GDS, SIGNOFF PASS
+     - +101.1 (SS)
+     - 0
+     - +9.0 (FF)
+     - not recorded
+     - 0
+     - 7,826
