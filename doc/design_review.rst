@@ -116,10 +116,10 @@ section Verification.
        middle of the south edge, the clk_tx controller at the south end of
        the east strip with a matched feed, and the 350 ps is split by
        segment and mode
-     - ``make clock-report`` on the routed layout of runs/10: at SS
-       clk_core reaches its sinks by 312.6 ps in func and capture and
-       302.2 ps in shift, clk_tx by 296.1 and 290.5 ps, with 26.7 and
-       9.7 ps of skew in every mode
+     - ``make clock-report`` on the routed layout of the release (runs 13
+       and 14): at SS clk_core reaches its sinks by 318.0 ps in func and
+       capture and 307.1 ps in shift, clk_tx by 301.6 and 294.8 ps, with
+       31.9 and 5.2 ps of skew in every mode
    * - 9
      - The standard-cell area was 5,600 um2, less than the flops alone plus
        40,000 cells at a size no usable cell has. A realistic 6,450 um2
@@ -130,8 +130,8 @@ section Verification.
        prefetch depth of 3 to 208.872 x 194.400 um
      - runs/02 (die sized from the measured placed area), runs/06
        (the floorplan check passes 45 of 45 items at 53.2% utilization)
-       and runs/10 (54.5% routed, and the floorplan check of the final
-       layout passes)
+       and runs 13 and 14 (54.4% routed, and the floorplan check of the
+       final layout passes)
    * - 10
      - The write bus was to cross the left bank column on M5 to M7, but
        M5 and M7 are vertical and the macros block M1 to M4, so only M6
@@ -144,7 +144,8 @@ section Verification.
        routing left no edge over and detailed routing no marker. runs/10
        routed the full build with no router marker (two global-route
        edges over the adjusted capacity, both with free tracks), and drc
-       and lvs pass
+       and lvs pass, as they do on the release layout with its M7 grid
+       (runs 13 and 14)
    * - 11
      - The two-entry release queue of a link bank overflows: one cell to
        each ONU in order, four channels dequeuing from bank 0 while new

@@ -1513,59 +1513,61 @@ Results
    * - Faults put back into the models
      - 10 of 10 caught
      - ``make -C model/murphi bad``
-   * - Sign-off
-     - PASS, 28 checks passed (antenna, levels, faults, frozen, rebuilt
-       and record not applicable)
-     - runs/10
+   * - Sign-off, release bars
+     - PASS, 29 checks passed (antenna, levels, faults, frozen and rebuilt
+       not applicable)
+     - run 14
    * - Setup slack, SS
-     - +109.6 ps (clk_core, func and capture), +784.0 ps in shift
-     - runs/10
+     - +101.1 ps (clk_core, func and capture), +787.3 ps in shift
+     - run 14
    * - Hold slack, FF
-     - +8.7 ps
-     - runs/10
-   * - Static IR drop
-     - 2.37% (15.0 mV)
-     - runs/10
-   * - Power on the workload, TT
-     - 63.7 mW, 48.7 mW of it the macros' stated figures
-     - runs/10
+     - +9.0 ps
+     - run 14
+   * - Static IR drop, fed from the M7 supply pins
+     - 0.94% (5.9 mV)
+     - run 14
+   * - Power on the workload, SS
+     - 63.7 mW, 48.7 mW of it the macros' share (their views and the
+       stated figures, an estimate)
+     - run 14
    * - Clock insertion at SS, func and capture (shift)
-     - clk_core 312.6 ps (302.2), clk_tx 296.1 ps (290.5)
-     - runs/10, ``make clock-report``
+     - clk_core 318.0 ps (307.1), clk_tx 301.6 ps (294.8)
+     - run 13, ``make clock-report``
    * - Clock skew at SS, every mode
-     - clk_core 26.7 ps, clk_tx 9.7 ps
-     - runs/10, ``make clock-report``
+     - clk_core 31.9 ps, clk_tx 5.2 ps
+     - run 13, ``make clock-report``
    * - Die, placed cells, utilization routed
-     - 208.872 x 194.400 um, 54,021 cells, 54.5%
-     - runs/10
+     - 208.872 x 194.400 um, 54,094 cells, 54.4%
+     - run 14
    * - SLVT share
      - 1.1% of cells
-     - runs/10
+     - run 13
    * - Router markers, drc, lvs
      - 0, pass, pass
-     - runs/10
+     - run 14
    * - Scan shift
      - 16 chains of 620 to 621 flops, 16,398 bits compared
-     - runs/10, ``make scan-shift``
+     - run 14, ``make scan-shift``
    * - Capture pulses on the final netlist
      - two from each controller
-     - runs/10, ``make occ-pulse-netlist``
+     - run 14, ``make occ-pulse-netlist``
    * - Mutants caught, all and control
      - 96.7%, 100%
-     - runs/10
+     - run 14
    * - Coverage, lines and branches
      - 99.5%, 98.9%
-     - runs/10
+     - run 14
 
 The line rate is the lowest channel's share of framer-ready clk_tx cycles
-that carried a beat. Every bench run above passes at the RTL of commit
-881a55f, which is also the RTL of the run 10 layout. The hold margin at FF
+that carried a beat. Every bench run above passes with the testbench of
+commit 93f652f at the RTL of commit 881a55f, which is also the RTL of the
+release layout (run 14). The hold margin at FF
 and every path through a macro rest on the macros' typical-only views, so
 those figures are estimates.
 
 Surviving mutant
 ----------------
 
-One mutant survives (runs/10): a clock inversion at the write clock of a
+One mutant survives (runs 10 to 14): a clock inversion at the write clock of a
 queue-table macro, in ``rtl/dqb_sram_table.sv``. We found no effect of it
 at the ports, so no test catches it.
