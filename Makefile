@@ -164,8 +164,9 @@ bench:
 	@echo "tb/bench.mk is missing"; exit 1
 endif
 
-# Whole sign-off: the layout to GDS, the sign-off command, and the project's
-# own checks of the targets that the command does not measure
+# Whole sign-off: the layout to GDS, the hand-off views, the sign-off
+# command, the project's own checks of the targets that the command does not
+# measure, and last the timing reports on the sign-off run's parasitics
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_JOBS  ?= 4
 # --record writes the run's figures to runs/signoff.csv; --release applies
@@ -174,6 +175,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: gds handoff clock-report check-floorplan-final reset-x occ-pulse scan-shift occ-pulse-netlist
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory handoff-signoff-timing SIGNOFF_OUT=$(SIGNOFF_OUT)
 
 check-floorplan-final: $(FINAL_DB)
 	$(PYTHON) scripts/check_floorplan.py --final $(BUILD_DIR)/final.def

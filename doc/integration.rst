@@ -383,7 +383,9 @@ here are run 13's.
      - The reasons for the exceptions, which stay in the source constraints
    * - Timing reports per mode and corner
      - Setup and hold per capturing clock, with the mode's full constraints
-       and the hand-off parasitics
+       and the hand-off parasitics, and once ``make signoff`` has run, the
+       same reports, the per-clock table and the risk paths on the sign-off
+       run's own parasitics (``signoff_timing``)
      - Paths through the macros are estimates (below)
    * - Capture-pulse log
      - The two-pulse check of each controller on the final netlist

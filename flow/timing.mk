@@ -7,7 +7,7 @@ TABLE_CORNERS   := SS TT FF
 TABLE_ITEMS     := $(foreach mode,$(MODES),$(foreach corner,$(TABLE_CORNERS),$(mode)_$(corner)))
 RISK_ITEMS      := $(foreach mode,$(MODES),$(mode)_SS $(mode)_FF)
 
-.PHONY: timing-table risk-paths
+.PHONY: timing-table risk-paths handoff-signoff-timing
 
 $(SIGNOFF_TIMING)/timing_%.txt: $(FINAL_DB) flow/timing_report.tcl FORCE
 	@test -s $(SIGNOFF_OUT)/parasitics/$(call corner_of,$*).spef || \
@@ -31,3 +31,11 @@ timing-table: $(foreach item,$(TABLE_ITEMS),$(SIGNOFF_TIMING)/timing_$(item).txt
 
 risk-paths: $(foreach item,$(RISK_ITEMS),$(SIGNOFF_TIMING)/risk_$(item).txt)
 	@cat $^
+
+# The same reports go into the hand-off folder beside the views, timed on the
+# sign-off run's own parasitics; make signoff ends with this step
+handoff-signoff-timing: timing-table risk-paths
+	rm -rf $(HANDOFF_DIR)/signoff_timing
+	mkdir -p $(HANDOFF_DIR)/signoff_timing
+	cp $(SIGNOFF_TIMING)/*.txt $(SIGNOFF_TIMING)/timing_table.rst $(HANDOFF_DIR)/signoff_timing/
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR) $(HANDOFF_CHECK_ARGS) --signoff-timing

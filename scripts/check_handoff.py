@@ -76,7 +76,7 @@ def check_sim_log(path):
     return None
 
 
-def expected_views(folder, design, modes, corners):
+def expected_views(folder, design, modes, corners, signoff_timing=False):
     views = [
         (f"{design}.gds", lambda path: check_gds(path, design)),
         (f"{design}.v", lambda path: check_netlist(path, design)),
@@ -92,6 +92,14 @@ def expected_views(folder, design, modes, corners):
             views.append((f"{library}.lib", lambda path, library=library: check_liberty(path, design, library)))
             for report in ("timing", "setup", "hold"):
                 views.append((f"timing/{report}_{mode}_{corner}.txt", None))
+
+    # Timing on the sign-off run's parasitics, after the sign-off run
+    if signoff_timing:
+        views.append(("signoff_timing/timing_table.rst", None))
+        for mode in modes:
+            for corner in corners:
+                for report in ("timing", "setup", "hold"):
+                    views.append((f"signoff_timing/{report}_{mode}_{corner}.txt", None))
 
     # Mode constraints, and every file that they source from beside them
     pending = [f"{mode}.sdc" for mode in modes]
@@ -114,10 +122,12 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--signoff-timing", action="store_true",
+                        help="expect the timing reports on the sign-off run's parasitics too")
     args = parser.parse_args()
 
     faults = 0
-    views = expected_views(args.folder, args.design, args.modes, args.corners)
+    views = expected_views(args.folder, args.design, args.modes, args.corners, args.signoff_timing)
     for name, check in views:
         path = os.path.join(args.folder, name)
         if not os.path.isfile(path):
