@@ -117,7 +117,7 @@ section Verification.
        the east strip with a matched feed, and the 350 ps is split by
        segment and mode
      - ``make clock-report`` on the routed layout of the release (runs 13
-       and 14): at SS clk_core reaches its sinks by 318.0 ps in func and
+       and 15): at SS clk_core reaches its sinks by 318.0 ps in func and
        capture and 307.1 ps in shift, clk_tx by 301.6 and 294.8 ps, with
        31.9 and 5.2 ps of skew in every mode
    * - 9
@@ -130,7 +130,7 @@ section Verification.
        prefetch depth of 3 to 208.872 x 194.400 um
      - runs/02 (die sized from the measured placed area), runs/06
        (the floorplan check passes 45 of 45 items at 53.2% utilization)
-       and runs 13 and 14 (54.4% routed, and the floorplan check of the
+       and runs 13 and 15 (54.4% routed, and the floorplan check of the
        final layout passes)
    * - 10
      - The write bus was to cross the left bank column on M5 to M7, but
@@ -145,7 +145,7 @@ section Verification.
        routed the full build with no router marker (two global-route
        edges over the adjusted capacity, both with free tracks), and drc
        and lvs pass, as they do on the release layout with its M7 grid
-       (runs 13 and 14)
+       (runs 13 and 15)
    * - 11
      - The two-entry release queue of a link bank overflows: one cell to
        each ONU in order, four channels dequeuing from bank 0 while new

@@ -1516,20 +1516,20 @@ Results
    * - Sign-off, release bars
      - PASS, 29 checks passed (antenna, levels, faults, frozen and rebuilt
        not applicable)
-     - run 14
+     - run 15
    * - Setup slack, SS
      - +101.1 ps (clk_core, func and capture), +787.3 ps in shift
-     - run 14
+     - run 15
    * - Hold slack, FF
      - +9.0 ps
-     - run 14
+     - run 15
    * - Static IR drop, fed from the M7 supply pins
      - 0.94% (5.9 mV)
-     - run 14
+     - run 15
    * - Power on the workload, SS
      - 63.7 mW, 48.7 mW of it the macros' share (their views and the
        stated figures, an estimate)
-     - run 14
+     - run 15
    * - Clock insertion at SS, func and capture (shift)
      - clk_core 318.0 ps (307.1), clk_tx 301.6 ps (294.8)
      - run 13, ``make clock-report``
@@ -1538,36 +1538,36 @@ Results
      - run 13, ``make clock-report``
    * - Die, placed cells, utilization routed
      - 208.872 x 194.400 um, 54,094 cells, 54.4%
-     - run 14
+     - run 15
    * - SLVT share
      - 1.1% of cells
      - run 13
    * - Router markers, drc, lvs
      - 0, pass, pass
-     - run 14
+     - run 15
    * - Scan shift
      - 16 chains of 620 to 621 flops, 16,398 bits compared
-     - run 14, ``make scan-shift``
+     - run 15, ``make scan-shift``
    * - Capture pulses on the final netlist
      - two from each controller
-     - run 14, ``make occ-pulse-netlist``
+     - run 15, ``make occ-pulse-netlist``
    * - Mutants caught, all and control
      - 96.7%, 100%
-     - run 14
+     - run 15
    * - Coverage, lines and branches
      - 99.5%, 98.9%
-     - run 14
+     - run 15
 
 The line rate is the lowest channel's share of framer-ready clk_tx cycles
 that carried a beat. Every bench run above passes with the testbench of
 commit 93f652f at the RTL of commit 881a55f, which is also the RTL of the
-release layout (run 14). The hold margin at FF
+release layout (run 15). The hold margin at FF
 and every path through a macro rest on the macros' typical-only views, so
 those figures are estimates.
 
 Surviving mutant
 ----------------
 
-One mutant survives (runs 10 to 14): a clock inversion at the write clock of a
+One mutant survives (runs 10 to 15): a clock inversion at the write clock of a
 queue-table macro, in ``rtl/dqb_sram_table.sv``. We found no effect of it
 at the ports, so no test catches it.

@@ -120,7 +120,15 @@ slow corner in the modes named, in ps. Area is standard cells and taps.
      - not recorded
      - 0
      - 7,826
-   * - 14 release 1.0
+   * - 14 first release run
+     - GDS, SIGNOFF PASS with the release bars, clean clone
+     - +101.1 (SS)
+     - 0
+     - +9.0 (FF)
+     - not recorded
+     - 0
+     - 7,826
+   * - 15 release 1.0
      - GDS, SIGNOFF PASS with the release bars, clean clone
      - +101.1 (SS)
      - 0

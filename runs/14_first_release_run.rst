@@ -1,5 +1,9 @@
-Run 14: release 1.0
-===================
+Run 14: first release run
+=========================
+
+This run passed the release bars at commit 2b65ca2. Its hand-off timed the
+modes only on our own extraction, so we added the reports on the sign-off
+run's parasitics to ``make signoff`` and released from run 15 instead.
 
 A clean clone of commit 2b65ca2 with ``build/`` linked to an empty cache
 folder, 8 threads::
@@ -76,7 +80,7 @@ corner, the constraints of each mode as written by the timer and as
 sourced, timing reports per mode and corner, and the log of the
 capture-pulse run on the final netlist.
 
-.. image:: 14_release_layout.png
+.. image:: 14_first_release_layout.png
    :width: 400
 
 What stayed unchecked or open: the surviving mutant 17 (a clock inversion
