@@ -7,7 +7,8 @@ alone, by working concrete cases through it: area and pins against the
 floorplan, budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Rows 1 to 10 are its findings. A
 second review of the plan added rows 11 to 15, and the migration model
-found the four holes in the contract of rows 16 to 19. Every fix below is
+found the four holes in the contract of rows 16 to 19. Rows 20 to 22 are
+the risks of the XOFF hysteresis that release 1.1 adds. Every fix below is
 part of the specification. The last column names the testbench run (by its
 ``test=`` plusarg), the Murphi models (``make model``), a project check
 (its ``make`` target) or the run record (``runs/``) that covers the case,
@@ -246,6 +247,33 @@ section Verification.
      - A write of HELD_LIMIT above 1,022 is stored as 1,022
      - test=regs (a write above 1,022 reads back as 1,022), ``make model``
        (migration model, whose limit is one cell below its buffer)
+   * - 20
+     - Release 1.1: a threshold is written while ``in_xoff`` is high. With
+       hysteresis the bit could stay high on a stale comparison, or drop
+       for a cycle although the new threshold still holds it
+     - medium
+     - The next value is computed every cycle from the registers as they
+       stand, so the new threshold is used from the cycle after the write:
+       the bit stays high while the count plus H is at or above it
+     - COVER20
+   * - 21
+     - Release 1.1: H at or above the threshold. The count plus H is then
+       always at or above the threshold, so a bit that has risen never
+       falls, even with the queue empty
+     - low
+     - Intended and documented: the interface asks software to keep H
+       below the threshold, and raising the threshold or lowering H
+       releases the bit. The sum is 12 bits wide, so H = 0x7FF with a full
+       count does not wrap
+     - COVER21
+   * - 22
+     - Release 1.1: H is written while a channel's count lies between
+       threshold - H and the threshold. Whether the bit is high then
+       depends on its history, not on the count alone
+     - low
+     - As specified: a high bit stays high, a low bit stays low until the
+       count reaches the threshold. The testbench checks both histories
+     - COVER22
 
 The review of the budgets found no fault in the boundary budgets (ingress
 343 ps, egress 920 ps), the SRAM read paths at SS, hold at FF, the grid's

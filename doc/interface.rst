@@ -243,10 +243,27 @@ A cell that has been transferred is never dropped, except by a core reset.
 Traffic-manager feedback
 ========================
 
-``in_xoff[c]`` is high while CHANNEL_DEPTH *c* is at or above
-XOFF_THRESHOLD *c*, one cycle after the count or the threshold changes.
-A threshold of 0 holds the bit high, and the reset value 0x7FF, above the
-1,024 cells of the buffer, holds it low.
+``in_xoff[c]`` rises one cycle after CHANNEL_DEPTH *c* reaches
+XOFF_THRESHOLD *c*. Once high, it falls one cycle after CHANNEL_DEPTH *c*
+plus XOFF_HYSTERESIS falls below XOFF_THRESHOLD *c*, so that the bit does
+not toggle with every cell while a count sits at its threshold. In each
+cycle the block computes
+
+    next = (depth >= threshold) or (xoff and depth + H >= threshold)
+
+with the sum 12 bits wide, so it never wraps. For example, with a
+threshold of 100 and H = 10 the bit rises when the count reaches 100,
+stays high while the count is 90 or more, and falls in the cycle after the
+count drops to 89. With H = 0 the bit follows the count as in release 1.0.
+
+A threshold of 0 holds the bit high whatever H is. The reset threshold
+0x7FF lies above the 1,024 cells of the buffer, so a low bit can't rise.
+A threshold or H written while the bit is high is used from the cycle
+after the register takes it: the bit stays high while the count plus H is
+at or above the new threshold. If H is at or above the threshold, a bit
+that has risen stays high, even with an empty queue, until the threshold
+is raised above the count plus H, H is lowered or the core is reset.
+Software should keep H below the threshold.
 
 Pause and resume events are one-cycle pulses of ``in_pause_valid`` with
 ``in_pause_on`` and ``in_pause_onu``. There is no ready signal, and the
@@ -366,8 +383,9 @@ ignored. Unused bits read 0.
    * - 0x000
      - ID
      - RO
-     - 0x0DB0_0100
-     - Block identifier and version
+     - 0x0DB0_0101
+     - [31:16] block identifier 0x0DB0, [15:8] major and [7:0] minor
+       version (0x0101 is release 1.1, 0x0100 was release 1.0)
    * - 0x001
      - STATUS
      - RO
@@ -416,6 +434,12 @@ ignored. Unused bits read 0.
      - RO
      - 0
      - [10:0] cells now in held queues
+   * - 0x013
+     - XOFF_HYSTERESIS
+     - RW
+     - 0
+     - [10:0] hysteresis H of every ``in_xoff`` bit, in cells (from
+       release 1.1; see Traffic-manager feedback)
    * - 0x100 to 0x1FF
      - ONU *n*
      - RW, see fields

@@ -813,11 +813,16 @@ not yet allocated, and asks for at least 2 free cells on the lists (3 with
 such a cell) and at least one pre-read register ready (two with such a
 cell).
 
-``in_xoff[c]`` is a register that is high while channel *c*'s count is at
-or above its XOFF_THRESHOLD. A channel's count is the number of cells
-queued for the ONUs on that channel that are not held. It rises at an
-enqueue's T2 and falls at a dequeue's T2, and a hold and a move transfer a
-whole depth. Cells in the prefetch and the FIFO are not counted.
+``in_xoff[c]`` is a register in the register block. Its next value is
+(depth >= threshold) or (xoff and depth + H >= threshold), where depth is
+channel *c*'s count, threshold its XOFF_THRESHOLD and H the XOFF_HYSTERESIS
+register, and the sum is 12 bits wide. So the bit rises when the count
+reaches the threshold and, from release 1.1, falls only once the count has
+dropped below the threshold minus H. With H = 0 it follows the count as in
+release 1.0. A channel's count is the number of cells queued for the ONUs
+on that channel that are not held. It rises at an enqueue's T2 and falls
+at a dequeue's T2, and a hold and a move transfer a whole depth. Cells in
+the prefetch and the FIFO are not counted.
 
 Pause and resume events leave on ``in_pause_valid``, ``in_pause_on`` and
 ``in_pause_onu``, at most one per cycle, from a register.
