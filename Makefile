@@ -153,6 +153,8 @@ model:
 
 include flow/backend.mk
 include flow/timing.mk
+include flow/pictures.mk
+include flow/macro_margin.mk
 -include tools/equivalence.mk
 -include ci.mk
 -include tb/netlist.mk
