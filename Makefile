@@ -34,7 +34,7 @@ SCAN_TCL        := flow/scan_place.tcl flow/scan_stitch.tcl
 PLACE_TCL       := flow/place.tcl
 REPORT_TCL      := flow/report.tcl flow/summary.tcl flow/congestion.tcl
 
-.PHONY: all synth floorplan scan place reports image congestion check-floorplan signoff check-floorplan-final \
+.PHONY: all synth floorplan scan place reports image congestion check-floorplan signoff signoff-1.0 check-floorplan-final \
         check-floorplan-bad model bench clean FORCE
 .DELETE_ON_ERROR:
 
@@ -153,6 +153,7 @@ model:
 
 include flow/backend.mk
 include flow/timing.mk
+include eco/eco.mk
 include flow/pictures.mk
 include flow/macro_margin.mk
 -include tools/equivalence.mk
@@ -166,16 +167,21 @@ bench:
 	@echo "tb/bench.mk is missing"; exit 1
 endif
 
-# Whole sign-off: the layout to GDS, the hand-off views, the sign-off
-# command, the project's own checks of the targets that the command does not
-# measure, and last the timing reports on the sign-off run's parasitics
+# Whole sign-off of release 1.1: release 1.0's layout, the ECO to GDS, the
+# hand-off views, the sign-off command, the project's own checks of the
+# targets that the command does not measure, and last the timing reports on
+# the sign-off run's parasitics. signoff-1.0 repeats release 1.0's.
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_JOBS  ?= 4
 # --record writes the run's figures to runs/signoff.csv; --release applies
 # the release bars
 SIGNOFF_FLAGS ?=
 
-signoff: gds handoff clock-report check-floorplan-final reset-x occ-pulse scan-shift occ-pulse-netlist
+signoff: gds eco-gds eco-frozen-check eco-handoff eco-clock-report eco-checks occ-pulse
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory eco-signoff-timing ECO_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+
+signoff-1.0: gds handoff clock-report check-floorplan-final reset-x occ-pulse scan-shift occ-pulse-netlist
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory handoff-signoff-timing SIGNOFF_OUT=$(SIGNOFF_OUT)
 
