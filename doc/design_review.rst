@@ -255,7 +255,12 @@ section Verification.
      - The next value is computed every cycle from the registers as they
        stand, so the new threshold is used from the cycle after the write:
        the bit stays high while the count plus H is at or above it
-     - COVER20
+     - test=review (thresholds raised while the bit is high, within H and
+       above the count plus H, and H lowered under a high bit, on channels
+       held still by stalled framers: no cycle low in the first case, the
+       fall exactly one cycle after the register takes the write in the
+       others), ``make eco-model-check`` (the release 1.1 reference
+       model's hysteresis cases)
    * - 21
      - Release 1.1: H at or above the threshold. The count plus H is then
        always at or above the threshold, so a bit that has risen never
@@ -265,7 +270,10 @@ section Verification.
        below the threshold, and raising the threshold or lowering H
        releases the bit. The sum is 12 bits wide, so H = 0x7FF with a full
        count does not wrap
-     - COVER21
+     - test=review (H = 5 over a threshold of 4 keeps the bit high with
+       the queue empty until the threshold is raised to 6, and H = 0x7FF
+       keeps it high while a burst's count falls from the threshold to 0,
+       until H is lowered to 0), ``make eco-model-check``
    * - 22
      - Release 1.1: H is written while a channel's count lies between
        threshold - H and the threshold. Whether the bit is high then
@@ -273,7 +281,10 @@ section Verification.
      - low
      - As specified: a high bit stays high, a low bit stays low until the
        count reaches the threshold. The testbench checks both histories
-     - COVER22
+     - test=review (H lowered from 3 to 2 and raised to 6 while two
+       stalled channels lie between threshold - H and the threshold, one
+       with the bit high and one with it low, each checked in every cycle),
+       ``make eco-model-check``
 
 The review of the budgets found no fault in the boundary budgets (ingress
 343 ps, egress 920 ps), the SRAM read paths at SS, hold at FF, the grid's

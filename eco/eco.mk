@@ -27,7 +27,7 @@ ECO_SETUP_MARGIN_PS ?= 100
 
 .PHONY: eco-source eco-synth eco-patch eco-final eco-gds eco-reports eco-clock-report eco-checks \
         eco-handoff eco-frozen-table eco-frozen-check eco-pictures eco-signoff-timing \
-        eco-macro-margin
+        eco-macro-margin eco-model-check eco-cases-check eco-paths
 
 # Sources of release 1.1: a copy with the patch applied
 $(ECO_STAMPS)/source: FORCE
@@ -79,16 +79,19 @@ ECO_REPAIR = ECO_START_CELLS=$(ECO_REPORTS)/eco/eco_start_cells.txt ECO_SETUP_MA
 
 $(ECO_DIR)/eco_func.odb: $(ECO_DIR)/patch.odb flow/eco_repair.tcl
 	$(ECO_REPAIR) MODE=func MODE_SDC=constraints/func.sdc \
+	  ECO_NETS=$(ECO_REPORTS)/eco/eco_nets.txt ECO_NETS_OUT=$(ECO_REPORTS)/eco/eco_nets_func.txt \
 	  ECO_INPUT_DB=$< ECO_INPUT_SPEF=$(<:.odb=.spef) ECO_OUTPUT_DB=$@ \
 	  $(call run_pnr,flow/eco_repair.tcl,$(ECO_LOGS)/eco_func.log)
 
 $(ECO_DIR)/eco_shift.odb: $(ECO_DIR)/eco_func.odb
 	$(ECO_REPAIR) MODE=shift MODE_SDC=constraints/shift.sdc \
+	  ECO_NETS=$(ECO_REPORTS)/eco/eco_nets_func.txt ECO_NETS_OUT=$(ECO_REPORTS)/eco/eco_nets_shift.txt \
 	  ECO_INPUT_DB=$< ECO_INPUT_SPEF=$(<:.odb=.spef) ECO_OUTPUT_DB=$@ \
 	  $(call run_pnr,flow/eco_repair.tcl,$(ECO_LOGS)/eco_shift.log)
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco_shift.odb
 	$(ECO_REPAIR) MODE=capture MODE_SDC=constraints/capture.sdc \
+	  ECO_NETS=$(ECO_REPORTS)/eco/eco_nets_shift.txt ECO_NETS_OUT=$(ECO_REPORTS)/eco/eco_nets_capture.txt \
 	  ECO_INPUT_DB=$< ECO_INPUT_SPEF=$(<:.odb=.spef) ECO_OUTPUT_DB=$@ \
 	  $(call run_pnr,flow/eco_repair.tcl,$(ECO_LOGS)/eco_capture.log)
 
@@ -143,7 +146,7 @@ eco-frozen-check: $(ECO_DIR)/patch.odb scripts/frozen_table.py
 # command does not make
 ECO_NETLIST_SIM := build/netlist_sim_1_1
 
-eco-checks: $(ECO_FINAL_DB) $(ECO_SRC)/applied
+eco-checks: $(ECO_FINAL_DB) $(ECO_SRC)/applied eco-cases-check
 	$(PYTHON) scripts/check_floorplan.py --final $(ECO_DIR)/final.def
 	$(MAKE) --no-print-directory scan-shift occ-pulse-netlist NETLIST=$(ECO_DIR)/final.v \
 	  SCAN_CHAINS=$(ECO_DIR)/scan_chains.txt NETLIST_SIM_DIR=$(ECO_NETLIST_SIM)
@@ -261,3 +264,38 @@ eco-pictures: $(ECO_DIR)/eco_cells.txt
 eco-macro-margin: $(ECO_FINAL_DB)
 	$(MAKE) --no-print-directory macro-margin MACRO_MARGIN_DB=$(ECO_FINAL_DB) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
 	  MACRO_MARGIN_DIR=$(ECO_REPORTS)/macro_margin
+
+# The release 1.1 reference model's own cases, and its case files: the
+# register table goes to tests/cases/registers_1_1.hex, the rest must equal
+# release 1.0's
+eco-model-check: $(ECO_SRC)/applied
+	$(PYTHON) $(ECO_SRC)/model/dqb_model.py
+
+eco-cases-check: $(ECO_SRC)/applied
+	rm -rf $(ECO_DIR)/cases
+	mkdir -p $(ECO_DIR)/cases
+	$(PYTHON) $(ECO_SRC)/model/make_cases.py --out $(ECO_DIR)/cases
+	@for file in $(ECO_DIR)/cases/*; do \
+	  name=$$(basename $$file); \
+	  committed=tests/cases/$$name; \
+	  test $$name = registers.hex && committed=tests/cases/registers_1_1.hex; \
+	  cmp $$file $$committed || exit 1; \
+	done
+
+# Worst setup and hold paths through the ECO's cells, on the sign-off run's
+# parasitics
+ECO_PATH_ITEMS := $(foreach mode,$(MODES),$(mode)_SS $(mode)_FF)
+
+$(ECO_REPORTS)/eco_paths/eco_paths_%.txt: $(ECO_DIR)/eco_cells.txt flow/eco_paths.tcl FORCE
+	@test -s $(ECO_SIGNOFF_OUT)/parasitics/$(call corner_of,$*).spef || \
+	  { echo "$(ECO_SIGNOFF_OUT)/parasitics/$(call corner_of,$*).spef is missing: run make signoff first"; exit 1; }
+	STAGE_DB=$(ECO_FINAL_DB) PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics/$(call corner_of,$*).spef \
+	  ECO_CELLS=$(ECO_DIR)/eco_cells.txt REPORT_DIR=$(@D) MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) \
+	  MODE_SDC=constraints/$(call mode_of,$*).sdc \
+	  $(call run_pnr,flow/eco_paths.tcl,$(ECO_LOGS)/eco_paths_$*.log)
+
+eco-paths: $(foreach item,$(ECO_PATH_ITEMS),$(ECO_REPORTS)/eco_paths/eco_paths_$(item).txt)
+	@cat $^
+
+# make handoff builds the views of both releases
+handoff: eco-handoff

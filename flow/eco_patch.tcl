@@ -431,6 +431,11 @@ foreach inst $new_instances {
   puts $handle [$inst getName]
 }
 close $handle
+set handle [open $reports/eco_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $handle $name
+}
+close $handle
 set handle [open $reports/eco_start_cells.txt w]
 foreach name [lsort [dict keys $start_cells]] {
   puts $handle $name

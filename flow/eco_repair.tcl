@@ -54,6 +54,24 @@ if {[llength $held_start] == 0} {
   error "ECO: no start cell of $::env(ECO_START_CELLS) is in the database"
 }
 
+# Only the ECO's nets take buffers: the nets of release 1.0 that it did not
+# touch keep their wiring and their slack as released
+set eco_nets [dict create]
+set handle [open $::env(ECO_NETS)]
+while {[gets $handle name] >= 0} {
+  dict set eco_nets $name 1
+}
+close $handle
+set start_nets [dict create]
+set held_nets {}
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+  if {[$net getSigType] eq "SIGNAL" && ![dict exists $eco_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS)
@@ -81,6 +99,17 @@ puts "ECO $mode: $changed cells new or resized"
 foreach inst $held_start {
   $inst setDoNotTouch 0
 }
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+set handle [open $::env(ECO_NETS_OUT) w]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $eco_nets $name] || ![dict exists $start_nets $name]} {
+    puts $handle $name
+  }
+}
+close $handle
 
 # Routes of the touched nets
 global_route -end_incremental
