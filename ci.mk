@@ -1,7 +1,8 @@
 # Checks of every landing, in order; each step runs even when an earlier one
 # failed, and the last line counts them
 
-SIGNOFF_CONFIG ?= signoff/cotinga_dqb.toml
+SIGNOFF_CONFIG ?= signoff/cotinga_dqb_1_1.toml
+EARLY_CONFIG   ?= signoff/cotinga_dqb.toml
 PLACED_DEF     ?= $(or $(BUILD_DIR),build/cotinga_dqb)/place.def
 CI_DIR         ?= build/ci
 CI_JOBS        ?= 4
@@ -13,7 +14,7 @@ comma := ,
 CI_MUTANTS ?= yes
 CI_CHECKS  := lock,design,bench$(if $(filter yes,$(CI_MUTANTS)),$(comma)mutants$(comma)coverage)
 
-CI_STEPS := ci-signoff ci-place ci-floorplan ci-equivalence ci-early
+CI_STEPS := ci-signoff ci-place ci-floorplan ci-equivalence ci-early ci-eco
 
 .PHONY: ci $(CI_STEPS)
 
@@ -30,8 +31,10 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/count.txt; \
 	test $$failed -eq 0
 
-# Lock, design.json, bench, mutants and coverage on the RTL
+# Lock, design.json, bench, mutants and coverage on the RTL of release 1.1,
+# the patched copy
 ci-signoff:
+	$(MAKE) --no-print-directory eco-source eco-cases-check
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci
 
 # Synthesis, floorplan and global placement
@@ -48,4 +51,10 @@ ci-equivalence:
 
 # Constraints of every mode on the placed design
 ci-early:
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(CI_JOBS)
+	signoff run $(EARLY_CONFIG) --early $(PLACED_DEF) -j $(CI_JOBS)
+
+# The ECO of release 1.1 on the routed release 1.0 database, its [frozen]
+# table, and the ECO layout's netlist against the resynthesized one
+ci-eco:
+	$(MAKE) --no-print-directory eco-gds eco-frozen-check
+	signoff run $(SIGNOFF_CONFIG) --only frozen,equiv -j $(CI_JOBS) --out build/signoff/ci_eco
