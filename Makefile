@@ -156,6 +156,7 @@ include flow/timing.mk
 include eco/eco.mk
 include flow/pictures.mk
 include flow/macro_margin.mk
+include formal/formal.mk
 -include tools/equivalence.mk
 -include ci.mk
 -include tb/netlist.mk

@@ -1,0 +1,39 @@
+# Formal checks, used from the project root (make -f formal/formal.mk mutant-proof) or
+# included by the Makefile
+
+FORMAL_DIR ?= build/formal
+FORMAL_BAD := $(FORMAL_DIR)/bad
+
+.PHONY: mutant-proof mutant-proof-bad
+
+# $(call formal_run,sby file,task,job directory): passes only on PASS
+define formal_run
+	sby -f -d $(3) $(1) $(2) > $(3).log 2>&1; status=$$?; \
+	  grep -E 'summary: +(Elapsed clock|engine_|successful)|DONE' $(3).log; \
+	  test $$status -eq 0 && grep -q '^PASS' $(3)/status
+endef
+
+# $(call formal_fail,sby file,task,job directory): passes only on a counterexample
+define formal_fail
+	FORMAL_BAD=$(FORMAL_BAD) sby -f -d $(3) $(1) $(2) > $(3).log 2>&1; status=$$?; \
+	  grep -E 'summary: +(Elapsed clock|engine_|failed assertion)|DONE' $(3).log; \
+	  test $$status -eq 2
+endef
+
+# The queue table's inverted write clock is invisible at the block's ports
+mutant-proof:
+	@mkdir -p $(FORMAL_DIR)
+	$(call formal_run,formal/table_mutant.sby,proof,$(FORMAL_DIR)/table_mutant)
+	$(call formal_run,formal/init_quiet.sby,proof,$(FORMAL_DIR)/init_quiet)
+
+# Each proof fails on a copy with its safeguard taken out: the pipeline without the
+# written-entry forwarding, and the register port without the wait for initialization
+mutant-proof-bad:
+	@mkdir -p $(FORMAL_BAD)
+	sed 's/end else if (t1_from_written_q) begin/end else if (1'"'"'b0) begin/' \
+	  rtl/dqb_queue_pipe.sv > $(FORMAL_BAD)/dqb_queue_pipe.sv
+	! cmp -s rtl/dqb_queue_pipe.sv $(FORMAL_BAD)/dqb_queue_pipe.sv
+	sed 's/ && core_ready;/;/' rtl/dqb_cfg_port.sv > $(FORMAL_BAD)/dqb_cfg_port.sv
+	! cmp -s rtl/dqb_cfg_port.sv $(FORMAL_BAD)/dqb_cfg_port.sv
+	$(call formal_fail,formal/table_mutant.sby,bad,$(FORMAL_DIR)/table_mutant_bad)
+	$(call formal_fail,formal/init_quiet.sby,bad,$(FORMAL_DIR)/init_quiet_bad)
