@@ -13,9 +13,51 @@ specification*.
 Layout figures are from run 13, ``make signoff`` with ``--record`` at
 commit cd68ece, which moved the supply pins to M7 straps and gave the table
 macros M5 straps of their own. We read pin positions, supply shapes, chains
-and port register clock arrivals from its final layout, and the hand-off
-views are its own. Positions are in um from the block's lower-left corner,
-unrotated.
+and port register clock arrivals from its final layout. Release 1.1 is an
+ECO on that layout (run 16): its sign-off holds the ports, pins, pin order,
+outline, the place of every release 1.0 cell and the clock tree to release
+1.0's, so those figures stand for both releases. Where 1.1 differs, the
+section below and the tables name run 16. The hand-off views of each
+release are its own. Positions are in um from the block's lower-left
+corner, unrotated.
+
+
+Release 1.1
+===========
+
+Release 1.1 gives the flow control to the traffic manager hysteresis, so
+that ``in_xoff[c]`` does not toggle with every cell while a channel's count
+sits at its threshold. The new register XOFF_HYSTERESIS (0x013, RW, reset
+0, bits [10:0]) holds H, shared by the four channels, and the ID register
+reads 0x0DB0_0101.
+
+=====================  =========================================================
+``in_xoff[c]``         Behaviour
+=====================  =========================================================
+Rises                  one cycle after CHANNEL_DEPTH *c* reaches XOFF_THRESHOLD *c*,
+                       as in release 1.0
+Falls                  one cycle after CHANNEL_DEPTH *c* + H falls below
+                       XOFF_THRESHOLD *c*
+H = 0                  exactly release 1.0's behaviour
+Threshold 0            always high
+Threshold 0x7FF        a low bit never rises (the buffer holds 1,024 cells)
+H >= threshold         a bit that has risen stays high until the threshold is
+                       raised above the count plus H, H is lowered or the core
+                       is reset, so software should keep H below the threshold
+=====================  =========================================================
+
+A traffic manager that reads ``in_xoff`` as before needs no change: with H
+at its reset value of 0 the pin behaves as in release 1.0. The port's
+timing is unchanged in kind (a register, ``in_xoff_q``, drives the pin).
+
+In the layout the ECO added 555 cells and removed 188 of release 1.0's
+(the old next-state logic of ``in_xoff_q`` and of the low eleven bits of the
+register read data), and moved, resized or re-clocked none of the others.
+The eleven new registers are scan flops at the end of the register block's
+stretch of chain 2, which now holds 631 flops and inverts, and they hang on
+three existing clk_core leaf buffers. The chip sees the same pins, outline,
+supply pins and clock insertion. Its timing views, netlist, GDS and SPEF
+are new, in ``build/cotinga_dqb_1_1/handoff`` (``make eco-handoff``).
 
 
 Clocks
@@ -255,24 +297,27 @@ both PLLs must run throughout test. A tester pattern runs as follows:
 ``scan_clk`` must be low whenever ``scan_en`` changes, so that each
 controller's mux switches between two quiet clocks.
 
-The 16 chains hold 9,922 flops, chain *i* from ``scan_in[i]`` to
-``scan_out[i]``. Each flop feeds the next from its inverted output, so the
-two chains of odd length invert. Where a chain passes from one domain to
+The 16 chains hold 9,922 flops in release 1.0 and 9,933 in release 1.1,
+chain *i* from ``scan_in[i]`` to ``scan_out[i]``. Each flop feeds the next
+from its inverted output, so the chains of odd length invert. Where a chain passes from one domain to
 the next, a lockup latch (DLLx1) on the launching clock sits between them,
 two in all. ``scan_out`` is held low by ``scan_mode`` in functional mode.
-We counted the chains in the final layout of run 13 and its stitch report.
+We counted the chains in the final layout of run 13 and its stitch report,
+and those of release 1.1 in run 16.
 
-=================  ===============  ==============================  ======================
-Chains             Flops each       Domains, from ``scan_in``       Lockup latch
-=================  ===============  ==============================  ======================
-0                  620              230 clk_tx, then 390 clk_core   ``scan_lockup_0_0``
-1 to 6, 8 to 14    620              clk_core                        none
-7                  621, inverting   clk_core                        none
-15                 621, inverting   547 clk_core, then 74 clk_cfg   ``scan_lockup_15_0``
-=================  ===============  ==============================  ======================
+=================  =====================  ==============================  ======================
+Chains             Flops each             Domains, from ``scan_in``       Lockup latch
+=================  =====================  ==============================  ======================
+0                  620                    230 clk_tx, then 390 clk_core   ``scan_lockup_0_0``
+1, 3 to 6, 8 to 14 620                    clk_core                        none
+2                  620; 631 in 1.1,       clk_core                        none
+                   inverting
+7                  621, inverting         clk_core                        none
+15                 621, inverting         547 clk_core, then 74 clk_cfg   ``scan_lockup_15_0``
+=================  =====================  ==============================  ======================
 
 In run 13 a shift through the final netlist compared 16,398 bits over all
-16 chains, and a simulation of that netlist saw exactly two pulses from
+16 chains (16,547 on release 1.1 in run 16), and a simulation of that netlist saw exactly two pulses from
 each controller and none in the other domain. Both run without delays, so
 the timing rests on the shift and capture sign-off.
 
@@ -465,6 +510,50 @@ on clk_tx, and a hold slack of +28.5 and +35.7 ps, against +101.1, +456.9,
 up to 3.0 ps pessimistic for setup and up to 1.1 ps optimistic for hold.
 
 
+Memory views
+============
+
+The macros have typical views only, and the constraints derate them by
+10% where the cells take 5%. The kit's own cells move far more between
+corners. ``scripts/kit_corner_ratio.py`` reads the kit's Liberty for the
+flops (DFFHQNx1, SDFHx1, SDFHx2) and the inverters and buffers in the three
+thresholds at the smallest and a middle table point: delays at SS are 1.26
+to 1.53 times those at TT, and at FF 0.70 to 0.83 times. ``make
+eco-macro-margin`` times every path class through a macro on the release
+1.1 layout with the sign-off run's parasitics, once with the macros'
+delays and checks scaled to the bar (1.10 at SS, 0.90 at FF) and once to
+the kit's worst ratio (1.54 and 0.70), the cells keeping their 5% OCV (run
+16, func; capture gives the same):
+
+============================================  ===========  ===========  ==========  ==========
+Worst slack, ps                               Setup, 1.10  Setup, 1.54  Hold, 0.90  Hold, 0.70
+============================================  ===========  ===========  ==========  ==========
+Write bus into the cell banks                 276.6        158.7        22.1        32.1
+Cell-bank address                             219.8        144.4        47.7        57.7
+Crossbar from the cell banks                  265.0        169.1        209.2       165.6
+Link-memory write                             232.6        148.5        21.7        31.7
+Link-memory address                           195.4        105.8        25.4        35.4
+Link-memory read                              193.8        97.9         183.0       149.4
+Queue table read to update                    225.8        122.8        190.0       146.4
+Queue table update to write                   189.3        167.3        31.1        41.1
+Queue table read address                      249.9        227.9        35.8        45.8
+============================================  ===========  ===========  ==========  ==========
+
+No class goes negative at the kit's ratio, so nothing needed a fix, and the
+sign-off constraints keep the 10% bar. The least setup margin is on the
+link-memory read (a link macro's output to the release counter of
+``dqb_alloc``): 97.9 ps at the kit's ratio, where the macro gives 336 ps of
+an 882 ps path, so 218 ps at its typical view. That path holds for a real
+SS view up to about twice the typical clock-to-output. The least hold
+margin is 21.7 ps on the link-memory write at the bar, whose check there is
+45 ps: it holds for a real FF hold check up to about 66 ps. A chip team
+that swaps in real memory views should time these two classes first. Two limits of the table: a derate changes delays
+and not the macro's output slew, so the load that a slower output puts on
+the next cells is not modelled; and the hold column at 0.70 lets the
+macros' flat 50 ps hold check shrink to 35 ps, which flatters hold into the
+macros by 10 ps against the bar column.
+
+
 What is estimated
 =================
 
@@ -472,7 +561,8 @@ What is estimated
   only, so the constraints give the macros a 10% derate in place of a real
   SS view. This covers the T1 leg of the queue pipeline, the crossbar and
   hold into the macros.
-* The hold margin at FF, 9.0 ps (run 13).
+* The hold margin at FF, 9.0 ps (run 13) and 8.9 ps in release 1.1
+  (run 16).
 * The macros' power, and with it the total power and the IR drop.
 * The clock insertion by segment, of which only the routed totals are
   measured, and the padding at FF, which assumes the pad scales as the tree.

@@ -1392,7 +1392,10 @@ The self-checking testbench checks each beat against the cells that its
 ONU was sent, and each register access against the port's rules. It
 takes the register table, the expected round-robin order and the
 held-limit case from the reference model (``model/dqb_model.py``), whose
-case files ``model/make_cases.py`` writes. Its runs are selected by the
+case files ``model/make_cases.py`` writes. The testbench and model of
+release 1.1 are those of release 1.0 with the ECO patch
+(``eco/xoff_hysteresis.patch``) applied to a copy; their register table is
+``tests/cases/registers_1_1.hex``. Its runs are selected by the
 plusarg ``test=``, and the design review lists which run covers each
 finding.
 
@@ -1415,8 +1418,9 @@ finding.
        core reset while a stalled framer holds a beat, a cell and a register
        read in the first cycle after the release, and a migration on that
        channel whose drain must wait for its own last beat, not count the
-       stale one. Last, all three resets together. Seed 1 starts from a
-       random state
+       stale one. Last, all three resets together. XOFF_HYSTERESIS, set
+       to 0x7FF before a core reset, must read 0 after it. Seed 1 starts
+       from a random state
    * - resets_tx_cfg
      - The tx and register-port resets alone, a tx reset in each cycle of
        a crossing and in each state of a migration, a register-port reset
@@ -1437,15 +1441,23 @@ finding.
        outputs change, two clk_tx pulses let the framer take exactly two
        beats, two clk_core pulses change ``in_tready`` exactly twice, and
        one ``scan_clk`` pulse resets the register port alone. Then reset
-       values and access types of all registers, refusals, access during a
-       core reset and counters read while they count
+       values and access types of all registers (XOFF_HYSTERESIS and the
+       ID of 1.1 included), refusals, access during a core reset and
+       counters read while they count
    * - full
      - A full buffer, ``in_xoff`` against CHANNEL_DEPTH, the held limit,
        and eight ONUs held against a small limit while their frames go on
    * - review
      - Every byte count in round robin, link-bank pressure on the release
        queues, one ONU streaming alone and three loaded channels beside
-       single cells on the fourth
+       single cells on the fourth. Then the XOFF hysteresis to the cycle:
+       bursts on an idle channel at thresholds 1, 2 and so on with H = 0
+       give the count in every cycle, and each burst with H > 0 (H = 3,
+       H = 0, thresholds 0 and 0x7FF, H above the threshold, H = 0x7FF) is
+       held to the rule on that count. With the framers stalled so that the
+       counts stay still, threshold and H writes while a bit is high, and
+       an H write while a channel lies between threshold - H and the
+       threshold, with the bit high and with it low
 
 Two smaller benches run on the RTL in the four-state simulator: one
 checks that no control output is unknown once a reset has acted
@@ -1518,61 +1530,81 @@ Results
    * - Faults put back into the models
      - 10 of 10 caught
      - ``make -C model/murphi bad``
-   * - Sign-off, release bars
-     - PASS, 29 checks passed (antenna, levels, faults, frozen and rebuilt
-       not applicable)
-     - run 15
+   * - Sign-off of release 1.1, the ECO layout, [frozen] applied
+     - PASS, 29 checks passed (antenna, levels, faults and rebuilt not
+       applicable)
+     - run 16
    * - Setup slack, SS
-     - +101.1 ps (clk_core, func and capture), +787.3 ps in shift
-     - run 15
+     - +100.9 ps (clk_core, func and capture), +787.3 ps in shift
+     - run 16
    * - Hold slack, FF
-     - +9.0 ps
-     - run 15
+     - +8.9 ps
+     - run 16
    * - Static IR drop, fed from the M7 supply pins
      - 0.94% (5.9 mV)
-     - run 15
+     - run 16
    * - Power on the workload, SS
-     - 63.7 mW, 48.7 mW of it the macros' share (their views and the
+     - 63.8 mW, 48.7 mW of it the macros' share (their views and the
        stated figures, an estimate)
-     - run 15
+     - run 16
    * - Clock insertion at SS, func and capture (shift)
-     - clk_core 318.0 ps (307.1), clk_tx 301.6 ps (294.8)
-     - run 13, ``make clock-report``
+     - clk_core 318.1 ps (307.1), clk_tx 301.6 ps (294.8)
+     - run 16, ``make eco-clock-report``
    * - Clock skew at SS, every mode
-     - clk_core 31.9 ps, clk_tx 5.2 ps
-     - run 13, ``make clock-report``
+     - clk_core 31.1 ps, clk_tx 5.2 ps
+     - run 16, ``make eco-clock-report``
    * - Die, placed cells, utilization routed
-     - 208.872 x 194.400 um, 54,094 cells, 54.4%
-     - run 15
+     - 208.872 x 194.400 um, 54,461 cells, 54.5%
+     - run 16
    * - SLVT share
-     - 1.1% of cells
-     - run 13
+     - 1.4% of cells
+     - run 16
    * - Router markers, drc, lvs
      - 0, pass, pass
-     - run 15
+     - run 16
    * - Scan shift
-     - 16 chains of 620 to 621 flops, 16,398 bits compared
-     - run 15, ``make scan-shift``
+     - 16 chains of 620 to 631 flops, 16,547 bits compared
+     - run 16, ``make eco-checks``
    * - Capture pulses on the final netlist
      - two from each controller
-     - run 15, ``make occ-pulse-netlist``
+     - run 16, ``make eco-checks``
    * - Mutants caught, all and control
      - 96.7%, 100%
-     - run 15
+     - run 16
    * - Coverage, lines and branches
-     - 99.5%, 98.9%
-     - run 15
+     - 99.5%, 99.0%
+     - run 16
+   * - Surviving mutant invisible at the ports
+     - two proofs pass, each fails without its safeguard
+     - ``make mutant-proof``, ``mutant-proof-bad``
+
+Release 1.0's own figures (run 15) differ only slightly: setup +101.1 ps,
+hold +9.0 ps, 54,094 placed cells, 54.4%, SLVT 1.1%, 16 chains of 620 to
+621 flops, branch coverage 98.9%.
 
 The line rate is the lowest channel's share of framer-ready clk_tx cycles
-that carried a beat. Every bench run above passes with the testbench of
-commit 93f652f at the RTL of commit 881a55f, which is also the RTL of the
-release layout (run 15). The hold margin at FF
+that carried a beat. Every bench run above passes with the testbench and
+RTL of release 1.1, the sources of release 1.0 (RTL of commit 881a55f,
+testbench of commit 93f652f) with ``eco/xoff_hysteresis.patch`` applied. The hold margin at FF
 and every path through a macro rest on the macros' typical-only views, so
 those figures are estimates.
 
 Surviving mutant
 ----------------
 
-One mutant survives (runs 10 to 15): a clock inversion at the write clock of a
-queue-table macro, in ``rtl/dqb_sram_table.sv``. We found no effect of it
-at the ports, so no test catches it.
+One mutant survives in every sign-off run (runs 10 to 16): a clock
+inversion at the write clock of a queue-table macro, in
+``rtl/dqb_sram_table.sv``. No test can catch it, because its only effect is
+invisible at the ports, and ``make mutant-proof`` shows that with two
+proofs (``formal/README.rst``). The write pins of the table come from core
+flops, so a table with an inverted write clock stores the same word half a
+cycle early, and only a read of the same entry at the edge where the write
+lands returns a different word. A k-induction miter of the queue pipeline
+proves that the pipeline never uses the table's word in that case, and a
+PDR proof on the whole block shows that no queue operation enters while
+the table is initialized, which is the one time that writes are not
+forwarded. ``make mutant-proof-bad`` shows each proof failing on a copy
+without its safeguard. The step from the macro model to the miter's
+second table is argued in ``formal/README.rst``, not proved, and the
+conditions under which the rest of the block reads each pipeline output are
+taken from the RTL by reading.

@@ -136,3 +136,12 @@ slow corner in the modes named, in ps. Area is standard cells and taps.
      - not recorded
      - 0
      - 7,826
+   * - 16 release 1.1 ECO
+     - rebuilt 1.0 start (SIGNOFF PASS, equal to run 15); ECO to GDS,
+       SIGNOFF PASS with [frozen], recorded
+     - +100.9 (SS)
+     - 0
+     - +8.9 (FF)
+     - not rerouted globally (920 nets)
+     - 0
+     - 7,870
