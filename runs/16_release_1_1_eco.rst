@@ -81,7 +81,7 @@ The sign-off
 ------------
 
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 THREADS=8`` on the
-branch (commit 1fb9a81 with its later document commits), 19.4 minutes from
+branch (commit 0ab4c22), 19.4 minutes from
 the built 1.0 layout::
 
     PASS  frozen       7 of 7 items passed, 144 s
