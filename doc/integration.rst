@@ -551,7 +551,10 @@ that swaps in real memory views should time these two classes first. Two limits 
 and not the macro's output slew, so the load that a slower output puts on
 the next cells is not modelled; and the hold column at 0.70 lets the
 macros' flat 50 ps hold check shrink to 35 ps, which flatters hold into the
-macros by 10 ps against the bar column.
+macros by 10 ps against the bar column. The sign-off constraints derate
+only the macros' delays, so the bar column, which scales their checks too,
+is about 5 ps stricter for setup and 5 ps looser for hold into the macros
+than the sign-off run.
 
 
 What is estimated
