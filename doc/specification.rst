@@ -1531,9 +1531,9 @@ Results
      - 10 of 10 caught
      - ``make -C model/murphi bad``
    * - Sign-off of release 1.1, the ECO layout, [frozen] applied
-     - PASS, 29 checks passed (antenna, levels, faults and rebuilt not
-       applicable)
-     - run 16
+     - PASS, release bars, 30 checks passed (antenna, levels, faults and
+       rebuilt not applicable)
+     - run 17 (run 16 with ``--record``)
    * - Setup slack, SS
      - +100.9 ps (clk_core, func and capture), +787.3 ps in shift
      - run 16

@@ -145,3 +145,12 @@ slow corner in the modes named, in ps. Area is standard cells and taps.
      - not rerouted globally (920 nets)
      - 0
      - 7,870
+   * - 17 release 1.1
+     - 1.0 and the ECO to GDS, SIGNOFF PASS with the release bars, clean
+       clone
+     - +100.9 (SS)
+     - 0
+     - +8.9 (FF)
+     - not rerouted globally
+     - 0
+     - 7,870
