@@ -244,14 +244,16 @@ Traffic-manager feedback
 ========================
 
 ``in_xoff[c]`` rises one cycle after CHANNEL_DEPTH *c* reaches
-XOFF_THRESHOLD *c*. Once high, it falls one cycle after CHANNEL_DEPTH *c*
-plus XOFF_HYSTERESIS falls below XOFF_THRESHOLD *c*, so that the bit does
-not toggle with every cell while a count sits at its threshold. In each
-cycle the block computes
+XOFF_THRESHOLD *c*, or one cycle after software sets bit *c* of
+XOFF_FORCE. Once high, it falls one cycle after CHANNEL_DEPTH *c* plus
+XOFF_HYSTERESIS falls below XOFF_THRESHOLD *c* with the bit not forced,
+so that it does not toggle with every cell while a count sits at its
+threshold. In each cycle the block computes
 
-    next = (depth >= threshold) or (xoff and depth + H >= threshold)
+    next = FORCE[c] or (depth >= threshold) or (xoff and depth + H >= threshold)
 
-with the sum 12 bits wide, so it never wraps. For example, with a
+with the sum 12 bits wide, so it never wraps. ``in_xoff[c]`` stays a
+register output. For example, with a
 threshold of 100 and H = 10 the bit rises when the count reaches 100,
 stays high while the count is 90 or more, and falls in the cycle after the
 count drops to 89. With H = 0 the bit follows the count as in release 1.0.
@@ -264,6 +266,18 @@ at or above the new threshold. If H is at or above the threshold, a bit
 that has risen stays high, even with an empty queue, until the threshold
 is raised above the count plus H, H is lowered or the core is reset.
 Software should keep H below the threshold.
+
+XOFF_FORCE (from release 1.2) lets software take a channel out of service:
+it sets the channel's bit, the traffic manager stops sending to it, and the
+channel drains. While the bit is set, ``in_xoff[c]`` is high whatever the
+count. After the bit is cleared, ``in_xoff[c]`` falls as after any rise,
+once the count plus H is below the threshold. With threshold 100, H = 10
+and a count of 95, a forced bit stays high after the clear until the count
+drops to 89. With a count of 80 it falls in the cycle after the clear
+reaches the register block. FORCE has its own register so that software
+written for release 1.1, which writes XOFF_HYSTERESIS as a bare value,
+can't clear it. A core reset clears FORCE, and a register-port reset
+leaves it as it is.
 
 Pause and resume events are one-cycle pulses of ``in_pause_valid`` with
 ``in_pause_on`` and ``in_pause_onu``. There is no ready signal, and the
@@ -363,6 +377,18 @@ the core's acknowledge has fallen and crossed back, a few cycles later, and
 the 16 cycles allow for that when the host raises ``cfg_req`` again at
 once.
 
+A write to a register (not an ONU entry) takes effect in the core at the
+fifth clk_core edge after the clk_cfg edge that samples the request on an
+idle port, counting the first clk_core edge after that clk_cfg edge as the
+first. The request crosses a two-flop synchronizer, so where that first
+clk_core edge falls inside its flops' resolution window, the write takes
+effect one edge later, at the sixth. The register's new value is used from
+that edge on, and a write to XOFF_FORCE or to a threshold or H reaches
+``in_xoff`` one edge later, at the sixth or seventh clk_core edge. The
+bound holds outside core reset and initialization, on a port with no
+access open. A register read returns the value at the fifth or sixth edge
+in the same way.
+
 
 Registers
 =========
@@ -383,9 +409,10 @@ ignored. Unused bits read 0.
    * - 0x000
      - ID
      - RO
-     - 0x0DB0_0101
+     - 0x0DB0_0102
      - [31:16] block identifier 0x0DB0, [15:8] major and [7:0] minor
-       version (0x0101 is release 1.1, 0x0100 was release 1.0)
+       version (0x0102 is release 1.2, 0x0101 was release 1.1 and 0x0100
+       release 1.0)
    * - 0x001
      - STATUS
      - RO
@@ -440,6 +467,12 @@ ignored. Unused bits read 0.
      - 0
      - [10:0] hysteresis H of every ``in_xoff`` bit, in cells (from
        release 1.1; see Traffic-manager feedback)
+   * - 0x014
+     - XOFF_FORCE
+     - RW
+     - 0
+     - [3:0] FORCE, bit *c* holds ``in_xoff[c]`` high (from release 1.2;
+       see Traffic-manager feedback)
    * - 0x100 to 0x1FF
      - ONU *n*
      - RW, see fields

@@ -814,12 +814,20 @@ such a cell) and at least one pre-read register ready (two with such a
 cell).
 
 ``in_xoff[c]`` is a register in the register block. Its next value is
-(depth >= threshold) or (xoff and depth + H >= threshold), where depth is
-channel *c*'s count, threshold its XOFF_THRESHOLD and H the XOFF_HYSTERESIS
-register, and the sum is 12 bits wide. So the bit rises when the count
-reaches the threshold and, from release 1.1, falls only once the count has
-dropped below the threshold minus H. With H = 0 it follows the count as in
-release 1.0. A channel's count is the number of cells queued for the ONUs
+FORCE[c] or (depth >= threshold) or (xoff and depth + H >= threshold),
+where depth is channel *c*'s count, threshold its XOFF_THRESHOLD, H the
+XOFF_HYSTERESIS register and FORCE the XOFF_FORCE register, and the sum is
+12 bits wide. So the bit rises when the count reaches the threshold and,
+from release 1.1, falls only once the count has dropped below the
+threshold minus H. With H = 0 it follows the count as in release 1.0.
+From release 1.2 a set FORCE bit holds it high. FORCE enters the next
+state rather than the pin, because the same flop is both the hysteresis
+state and the pin's register: ORed after the flop, FORCE would make the
+pin combinational, and kept out of the state, a bit forced high with the
+count between threshold - H and the threshold would stay high after the
+clear. With FORCE in the state, the bit falls after the clear exactly as
+after a rise by the count. FORCE and ``in_xoff_q`` are cleared by a core
+reset. A channel's count is the number of cells queued for the ONUs
 on that channel that are not held. It rises at an enqueue's T2 and falls
 at a dequeue's T2, and a hold and a move transfer a whole depth. Cells in
 the prefetch and the FIFO are not counted.
@@ -846,7 +854,15 @@ until the core's acknowledge, as synchronized, has fallen too.
 
 The core first copies the access into its own registers, so the held
 words reach no further than one register. Plain registers then answer in
-the next cycle. An access to an ONU entry is a pipeline operation, so it
+the next cycle. Counting core edges from the clk_cfg edge that raises the
+cfg side's request level (edge 1 is the first core edge after it), the two
+synchronizer flops take the level at edges 1 and 2, the core's request
+register at edge 3, the copy at edge 4, and a plain register is written at
+edge 5. ``in_xoff`` follows a write to XOFF_FORCE, a threshold or H at
+edge 6. If edge 1 falls inside the first synchronizer flop's resolution
+window, every count is one edge later. This is the bound that the
+interface states, and the testbench checks it to the cycle on writes
+launched clear of the core edges. An access to an ONU entry is a pipeline operation, so it
 waits for an odd slot, within the bounds under Dequeue-slot arbitration,
 and answers after its T2. A channel write to an ONU that has a migration
 slot is refused at once, without a pipeline operation.
