@@ -155,6 +155,7 @@ include flow/backend.mk
 include flow/timing.mk
 include eco/eco.mk
 include eco/release_1_2.mk
+include eco/spares.mk
 include flow/pictures.mk
 include flow/macro_margin.mk
 include formal/formal.mk

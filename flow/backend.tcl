@@ -464,3 +464,50 @@ proc router_violations {report} {
   }
   return $count
 }
+
+# The detailed router moves the wires of other nets to make way for the
+# ones that it routes, even under dont_touch. To route some nets and leave
+# every other wire exactly as it is, each other routed net gets a copy of
+# its shapes as special wiring, which the router only avoids, and is marked
+# special for the route; the copies go again after it.
+proc hold_wires {routed_names} {
+  set routed [dict create]
+  foreach name $routed_names {
+    dict set routed $name 1
+  }
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $routed [$net getName]]} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set bbox [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$bbox xMin]}] \
+          [expr {[$shape yMin] - [$bbox yMin]}] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    $net setSpecial
+    lappend held $net
+  }
+  return $held
+}
+
+proc release_wires {held} {
+  foreach net $held {
+    $net destroySWires
+    $net clearSpecial
+  }
+}
