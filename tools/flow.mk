@@ -17,6 +17,12 @@ define run_synth
 	$(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 endef
 
+# $(call run_spare_synth,log): an ECO's patch logic on the spare cells' kinds
+SPARE_SYNTH_SCRIPT := tools/spare_synth.tcl
+define run_spare_synth
+	$(SYNTH) $(SPARE_SYNTH_SCRIPT) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+endef
+
 # Warnings by which the layout tool tells that a constraint or query
 # matched nothing; a stage whose log holds one fails
 PNR_UNMATCHED := WARNING STA-[0-9]+\] .*(not found\.|does nothing: one of its lists is empty)
