@@ -1591,7 +1591,7 @@ Results
      - 99.5%, 99.0%
      - run 16
    * - Surviving mutant invisible at the ports
-     - two proofs pass, each fails without its safeguard
+     - three proofs pass, each fails without its safeguard
      - ``make mutant-proof``, ``mutant-proof-bad``
 
 Release 1.0's own figures (run 15) differ only slightly: setup +101.1 ps,
@@ -1611,7 +1611,7 @@ Surviving mutant
 One mutant survives in every sign-off run (runs 10 to 16): a clock
 inversion at the write clock of a queue-table macro, in
 ``rtl/dqb_sram_table.sv``. No test can catch it, because its only effect is
-invisible at the ports, and ``make mutant-proof`` shows that with two
+invisible at the ports, and ``make mutant-proof`` shows that with three
 proofs (``formal/README.rst``). The write pins of the table come from core
 flops, so a table with an inverted write clock stores the same word half a
 cycle early, and only a read of the same entry at the edge where the write
@@ -1620,7 +1620,12 @@ proves that the pipeline never uses the table's word in that case, and a
 PDR proof on the whole block shows that no queue operation enters while
 the table is initialized, which is the one time that writes are not
 forwarded. ``make mutant-proof-bad`` shows each proof failing on a copy
-without its safeguard. The step from the macro model to the miter's
-second table is argued in ``formal/README.rst``, not proved, and the
-conditions under which the rest of the block reads each pipeline output are
-taken from the RTL by reading.
+without its safeguard. From release 1.2 the step from the macro model to
+the miter's second table is proved too: a miter of two copies of the macro
+model that sign-off uses, one with the inverted write clock, with every pin
+driven from core-clock flops, shows by k-induction that the copies differ
+only on a read of the entry being written at that edge, and its two bad
+tasks fail. That the table's write pins come from core-clock flops, how
+the miter's second table matches this result, and the conditions under
+which the rest of the block reads each pipeline output are still taken
+from the RTL by reading.

@@ -4,7 +4,7 @@
 FORMAL_DIR ?= build/formal
 FORMAL_BAD := $(FORMAL_DIR)/bad
 
-.PHONY: mutant-proof mutant-proof-bad
+.PHONY: mutant-proof mutant-proof-bad macro-proof macro-proof-bad
 
 # $(call formal_run,sby file,task,job directory): passes only on PASS
 define formal_run
@@ -21,14 +21,14 @@ define formal_fail
 endef
 
 # The queue table's inverted write clock is invisible at the block's ports
-mutant-proof:
+mutant-proof: macro-proof
 	@mkdir -p $(FORMAL_DIR)
 	$(call formal_run,formal/table_mutant.sby,proof,$(FORMAL_DIR)/table_mutant)
 	$(call formal_run,formal/init_quiet.sby,proof,$(FORMAL_DIR)/init_quiet)
 
 # Each proof fails on a copy with its safeguard taken out: the pipeline without the
 # written-entry forwarding, and the register port without the wait for initialization
-mutant-proof-bad:
+mutant-proof-bad: macro-proof-bad
 	@mkdir -p $(FORMAL_BAD)
 	sed 's/end else if (t1_from_written_q) begin/end else if (1'"'"'b0) begin/' \
 	  rtl/dqb_queue_pipe.sv > $(FORMAL_BAD)/dqb_queue_pipe.sv
@@ -37,3 +37,16 @@ mutant-proof-bad:
 	! cmp -s rtl/dqb_cfg_port.sv $(FORMAL_BAD)/dqb_cfg_port.sv
 	$(call formal_fail,formal/table_mutant.sby,bad,$(FORMAL_DIR)/table_mutant_bad)
 	$(call formal_fail,formal/init_quiet.sby,bad,$(FORMAL_DIR)/init_quiet_bad)
+
+# The table macro with its write clock inverted differs from the real one only on a read
+# of the entry written at the same edge
+macro-proof:
+	@mkdir -p $(FORMAL_DIR)
+	$(call formal_run,formal/macro_wclk.sby,proof,$(FORMAL_DIR)/macro_wclk)
+
+# The macro proof fails with the write pins changing at the falling edge, and without
+# the exception for the read of the entry being written
+macro-proof-bad:
+	@mkdir -p $(FORMAL_DIR)
+	$(call formal_fail,formal/macro_wclk.sby,bad_pins,$(FORMAL_DIR)/macro_wclk_bad_pins)
+	$(call formal_fail,formal/macro_wclk.sby,bad_exception,$(FORMAL_DIR)/macro_wclk_bad_exception)
