@@ -156,6 +156,7 @@ include flow/timing.mk
 include eco/eco.mk
 include eco/release_1_2.mk
 include eco/spares.mk
+include eco/metal_eco.mk
 include flow/pictures.mk
 include flow/macro_margin.mk
 include formal/formal.mk

@@ -25,7 +25,11 @@ while {[gets $handle name] >= 0} {
 }
 close $handle
 set cells [get_cells $names]
-set registers [get_cells -quiet {u_regs.xoff_hysteresis_q*}]
+set register_names {u_regs.xoff_hysteresis_q*}
+if {[info exists ::env(ECO_REGISTERS)] && $::env(ECO_REGISTERS) ne ""} {
+  set register_names $::env(ECO_REGISTERS)
+}
+set registers [get_cells -quiet $register_names]
 if {[llength $cells] == 0 || [llength $registers] == 0} {
   error "ECO paths: no cell of the ECO found"
 }

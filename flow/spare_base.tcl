@@ -69,7 +69,7 @@ foreach cluster $spare_clusters {
       incr joined
     }
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
         lappend inputs [list $inst [$mterm getName]]
       }
     }
@@ -142,6 +142,7 @@ for {set round 0} {1} {incr round} {
   set names [lsort -unique [regexp -all -inline -line {No access point for (spare_[^/ ]+)/} $output]]
   set names [lsearch -all -inline -glob $names spare_*]
   if {[llength $names] == 0 || $round >= 10} {
+    puts "spares: the route stopped ([string length $output] characters told): [string range $output end-400 end]"
     error "spares: $message"
   }
   global_route -start_incremental
@@ -156,7 +157,7 @@ for {set round 0} {1} {incr round} {
     lappend shut_in $name
     set inst [$block findInst $name]
     lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + ($round % 2 ? -8 : 8) * [dbu $site_width]}] $y
+    $inst setLocation [expr {$x + ($round % 2 ? -8 : 8) * ($round + 1) * [dbu $site_width]}] $y
   }
   detailed_placement
   foreach inst $locked {

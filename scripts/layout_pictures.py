@@ -614,7 +614,7 @@ def routed(design, frame, layers, source):
     return canvas
 
 
-def highlight(design, frame, chosen, description, source):
+def highlight(design, frame, chosen, description, source, ringed=None, ring_label=""):
     canvas = Canvas(frame)
     logic = design.logic
     canvas.cells(design.boxes[logic], np.tile(colour("#d2d2d2"), (len(logic), 1)))
@@ -631,10 +631,21 @@ def highlight(design, frame, chosen, description, source):
     x0, y0, x1, y1 = frame.rects(design.boxes[cells])
     for number in range(len(cells)):
         canvas.box(x0[number] - 0.5, y0[number] - 0.5, x1[number] + 0.5, y1[number] + 0.5, mark)
-    for number in range(len(cells)):
-        canvas.ring((x0[number] + x1[number]) / 2, (y0[number] + y1[number]) / 2, 6.0, mark)
+    # Given a second list, only its cells get a ring, in blue
+    if ringed is None:
+        for number in range(len(cells)):
+            canvas.ring((x0[number] + x1[number]) / 2, (y0[number] + y1[number]) / 2, 6.0, mark)
+    else:
+        ring = colour("#2c7bb6")
+        rx0, ry0, rx1, ry1 = frame.rects(design.boxes[ringed])
+        for number in range(len(ringed)):
+            canvas.box(rx0[number] - 0.5, ry0[number] - 0.5, rx1[number] + 0.5, ry1[number] + 0.5, ring)
+            canvas.ring((rx0[number] + rx1[number]) / 2, (ry0[number] + ry1[number]) / 2, 6.0, ring)
     draw_title(canvas, design, "highlighted cells", source)
-    entries = [("Highlighted", None, "heading"), (f"{len(chosen)} cells", "#d7191c", "ring")]
+    entries = [("Highlighted", None, "heading"),
+               (f"{len(chosen)} cells", "#d7191c", "ring" if ringed is None else "box")]
+    if ringed is not None:
+        entries.append((f"{len(ringed)} {ring_label}".strip(), "#2c7bb6", "ring"))
     entries += [(line, None, "note") for line in description]
     entries += [("Other cells", None, "heading"), ("standard cells", "#d2d2d2", "box"),
                 ("macros", "#f0f0f0", "box")]
@@ -723,6 +734,8 @@ def main():
                         choices=["floorplan", "layout", "highlight"])
     parser.add_argument("--highlight-names", help="file of instance names, one a line")
     parser.add_argument("--highlight-prefix", nargs="*", default=[])
+    parser.add_argument("--ring-names", help="file of highlighted instances that alone get a ring")
+    parser.add_argument("--ring-label", default="", help="legend text of the ringed cells")
     parser.add_argument("--width", type=int, default=1200)
     args = parser.parse_args()
 
@@ -759,7 +772,10 @@ def main():
         elif kind == "layout":
             canvas = routed(design, frame, layers, args.def_file)
         else:
-            canvas = highlight(design, frame, chosen, description, args.def_file)
+            ringed = None
+            if args.ring_names:
+                ringed, _ = choose(design, args.ring_names, [])
+            canvas = highlight(design, frame, chosen, description, args.def_file, ringed, args.ring_label)
         path = os.path.join(args.out_dir, f"{kind}.png")
         write_png(path, canvas.pixels, notes)
         print(f"{path}: {frame.width} x {frame.height} px, {os.path.getsize(path) // 1024} KB "

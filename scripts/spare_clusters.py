@@ -15,7 +15,10 @@ from layout_pictures import UNITS, Design, assign_units, read_lefs, section  # n
 # the AND-OR cells build decodes and enables (the flops have QN only, so
 # inverters come in pairs), XOR and XNOR build compares and constant bits,
 # the buffers mend hold and drive, and a clock gate gates a new register
-# group. A register-block cluster holds four flops.
+# group. A new register in the register block takes a ten-bit address
+# decode and a read mux bit, some 40 two-input gates for four bits, so the
+# register-block clusters hold four times the gates and flops, and the port
+# strips, where the port registers' next states change, twice the gates.
 MIX = [
     ("sdfh", "SDFHx1_ASAP7_75t_R", 2),
     ("nand2", "NAND2x1_ASAP7_75t_R", 1),
@@ -32,7 +35,10 @@ MIX = [
     ("xnor2", "XNOR2x1_ASAP7_75t_R", 1),
     ("icg", "ICGx1_ASAP7_75t_L", 1),
 ]
-REGISTER_FLOPS = 4
+GATES = ("nand2", "nor2", "and2", "or2", "inv", "aoi22", "oai22", "ao22")
+SCALE = {"registers": {"sdfh": 2, **{gate: 4 for gate in GATES}},
+         "west ports": {gate: 2 for gate in GATES},
+         "east ports": {gate: 2 for gate in GATES}}
 
 # Hot spots: unit, clusters in it
 HOT_UNITS = [("registers", 3), ("queue pipeline", 3)]
@@ -175,8 +181,7 @@ def main():
     for number, (x, y, kind) in enumerate(clusters):
         cells = []
         for suffix, master, count in MIX:
-            if suffix == "sdfh" and kind == "registers":
-                count = REGISTER_FLOPS
+            count *= SCALE.get(kind, {}).get(suffix, 1)
             for index in range(count):
                 cells.append(f"{suffix}{index} {master}")
         spares += len(cells)
