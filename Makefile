@@ -34,7 +34,7 @@ SCAN_TCL        := flow/scan_place.tcl flow/scan_stitch.tcl
 PLACE_TCL       := flow/place.tcl
 REPORT_TCL      := flow/report.tcl flow/summary.tcl flow/congestion.tcl
 
-.PHONY: all synth floorplan scan place reports image congestion check-floorplan signoff signoff-1.0 check-floorplan-final \
+.PHONY: all synth floorplan scan place reports image congestion check-floorplan signoff signoff-1.1 signoff-1.0 check-floorplan-final \
         check-floorplan-bad model bench clean FORCE
 .DELETE_ON_ERROR:
 
@@ -171,17 +171,25 @@ bench:
 	@echo "tb/bench.mk is missing"; exit 1
 endif
 
-# Whole sign-off of release 1.1: release 1.0's layout, the ECO to GDS, the
-# hand-off views, the sign-off command, the project's own checks of the
-# targets that the command does not measure, and last the timing reports on
-# the sign-off run's parasitics. signoff-1.0 repeats release 1.0's.
+# Whole sign-off of release 1.2: the layouts of releases 1.0 and 1.1, the
+# spare base and the metal-only ECO to GDS, the hand-off views, the
+# project's own checks of the targets that the command does not measure,
+# the sign-off command on the spare base and then on release 1.2, and last
+# the timing reports on the sign-off run's parasitics. signoff-1.1 and
+# signoff-1.0 repeat the earlier releases' own.
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_JOBS  ?= 4
 # --record writes the run's figures to runs/signoff.csv; --release applies
 # the release bars
 SIGNOFF_FLAGS ?=
 
-signoff: gds eco-gds eco-frozen-check eco-handoff eco-clock-report eco-checks occ-pulse
+signoff: gds eco-gds spare-gds rel12-gds spare-frozen-check rel12-frozen-check rel12-handoff \
+         rel12-clock-report rel12-checks occ-pulse
+	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(filter-out --record,$(SIGNOFF_FLAGS)) --out $(SPARE_SIGNOFF_OUT)
+	signoff run $(REL12_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REL12_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory rel12-signoff-timing REL12_SIGNOFF_OUT=$(REL12_SIGNOFF_OUT)
+
+signoff-1.1: gds eco-gds eco-frozen-check eco-handoff eco-clock-report eco-checks occ-pulse
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory eco-signoff-timing ECO_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
 

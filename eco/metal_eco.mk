@@ -221,3 +221,19 @@ $(REL12_REPORTS)/eco_paths/eco_paths_%.txt: $(REL12_FINAL_DB) flow/eco_paths.tcl
 rel12-paths: $(foreach item,$(REL12_PATH_ITEMS),$(REL12_REPORTS)/eco_paths/eco_paths_$(item).txt)
 	@cat $^
 
+
+# Pictures of the 1.2 layout at release 1.0's scale: every spare and tie
+# cell, with rings on the spares that the ECO used
+REL12_PICTURES := $(REL12_REPORTS)/pictures
+
+rel12-pictures: $(REL12_FINAL_DB) rel12-spare-map-check
+	awk -F, '$$3 ~ /^spare_/ { print $$3 }' $(SPARE_MAP_VIEW) > $(REL12_DIR)/spare_cells.txt
+	$(MAKE) --no-print-directory pictures PICTURE_DEF=$(REL12_DIR)/final.def PICTURE_DIR=$(REL12_PICTURES) \
+	  PICTURE_NAMES=$(REL12_DIR)/spare_cells.txt
+	$(PYTHON) scripts/layout_pictures.py --def $(REL12_DIR)/final.def --lef $(PICTURE_LEFS) \
+	  --out-dir $(REL12_PICTURES)/used --width $(PICTURE_WIDTH) --pictures highlight \
+	  --highlight-names $(REL12_DIR)/spare_cells.txt --ring-names $(REL12_REPORTS)/eco/eco_used.txt \
+	  --ring-label "spares used by the ECO"
+
+# make handoff builds the views of every release
+handoff: rel12-handoff

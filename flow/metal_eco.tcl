@@ -127,7 +127,13 @@ for {set index 0} {$index < [llength $chain_order] - 1} {incr index} {
   if {$domain ne "core" || $next_chain ne $chain || $next_domain ne "core" || ![string match $eco_clock_pattern $name]} {
     continue
   }
-  lassign [[$block findInst $name] getLocation] x y
+  # only a direct link, with no hold buffer on it
+  set inst [$block findInst $name]
+  set next [$block findInst $next_name]
+  if {[[find_iterm $next SI] getNet] ne [[find_iterm $inst QN] getNet]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
   set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
   if {$distance < $best} {
     set best $distance
