@@ -1,7 +1,7 @@
 # Checks of every landing, in order; each step runs even when an earlier one
 # failed, and the last line counts them
 
-SIGNOFF_CONFIG ?= signoff/cotinga_dqb_1_1.toml
+SIGNOFF_CONFIG ?= signoff/cotinga_dqb_1_2.toml
 EARLY_CONFIG   ?= signoff/cotinga_dqb.toml
 PLACED_DEF     ?= $(or $(BUILD_DIR),build/cotinga_dqb)/place.def
 CI_DIR         ?= build/ci
@@ -31,10 +31,10 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/count.txt; \
 	test $$failed -eq 0
 
-# Lock, design.json, bench, mutants and coverage on the RTL of release 1.1,
+# Lock, design.json, bench, mutants and coverage on the RTL of release 1.2,
 # the patched copy
 ci-signoff:
-	$(MAKE) --no-print-directory eco-source eco-cases-check
+	$(MAKE) --no-print-directory rel12-source rel12-cases-check eco-cases-check
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci
 
 # Synthesis, floorplan and global placement
@@ -53,8 +53,13 @@ ci-equivalence:
 ci-early:
 	signoff run $(EARLY_CONFIG) --early $(PLACED_DEF) -j $(CI_JOBS)
 
-# The ECO of release 1.1 on the routed release 1.0 database, its [frozen]
-# table, and the ECO layout's netlist against the resynthesized one
+# The ECO of release 1.1 on the routed release 1.0 database, the spare base
+# on it and the metal-only ECO of release 1.2, their [frozen] tables, and
+# the layouts' netlists against the resynthesized ones. The spare base's
+# logic is release 1.1's, so its equivalence is left to make signoff.
 ci-eco:
 	$(MAKE) --no-print-directory eco-gds eco-frozen-check
-	signoff run $(SIGNOFF_CONFIG) --only frozen,equiv -j $(CI_JOBS) --out build/signoff/ci_eco
+	signoff run signoff/cotinga_dqb_1_1.toml --only frozen,equiv -j $(CI_JOBS) --out build/signoff/ci_eco
+	$(MAKE) --no-print-directory spare-gds spare-frozen-check rel12-gds rel12-frozen-check
+	signoff run signoff/cotinga_dqb_1_1_spares.toml --only frozen -j $(CI_JOBS) --out build/signoff/ci_spares
+	signoff run $(SIGNOFF_CONFIG) --only frozen,equiv -j $(CI_JOBS) --out build/signoff/ci_rel12

@@ -8,13 +8,16 @@ floorplan, budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Rows 1 to 10 are its findings. A
 second review of the plan added rows 11 to 15, and the migration model
 found the four holes in the contract of rows 16 to 19. Rows 20 to 22 are
-the risks of the XOFF hysteresis that release 1.1 adds. Every fix below is
-part of the specification. The last column names the testbench run (by its
-``test=`` plusarg), the Murphi models (``make model``), a project check
-(its ``make`` target) or the run record (``runs/``) that covers the case,
-and says "not yet covered" where none does. The results of the bench runs,
-the models and the layout are listed in *Cotinga-DQB specification*,
-section Verification.
+the risks of the XOFF hysteresis that release 1.1 adds, and rows 23 to 26
+those of XOFF_FORCE in release 1.2. Every fix below is part of the
+specification. The last column names the testbench run (by its ``test=``
+plusarg), the Murphi models (``make model``), a project check (its
+``make`` target) or the run record (``runs/``) that covers the case, and
+says "not yet covered" where none does. ``make rel12-bench-bad`` builds
+bad copies of the release 1.2 register block, and the names after it are
+the copies whose faults the rows' runs must catch. The results of the
+bench runs, the models and the layout are listed in *Cotinga-DQB
+specification*, section Verification.
 
 .. list-table::
    :header-rows: 1
@@ -285,6 +288,73 @@ section Verification.
        stalled channels lie between threshold - H and the threshold, one
        with the bit high and one with it low, each checked in every cycle),
        ``make eco-model-check``
+   * - 23
+     - Release 1.2: ``in_xoff_q`` is both the hysteresis state and the
+       pin's register. ORed after the flop, FORCE would make the pin
+       combinational. Kept out of the state, a bit forced with the count
+       between threshold - H and the threshold would fall at the clear
+       (threshold 100, H = 10, count 95), where it should stay high
+     - high
+     - FORCE enters the next state, so the pin stays a register and the
+       bit falls after the clear only once the count plus H is below the
+       threshold, as after a rise by the count
+     - test=review (threshold 100, H = 10: forced at a count of 95 with
+       the bit low and cleared, still high, behind a stalled framer; in a
+       burst on an idle channel, cleared at a count of 95 or more and low
+       from the cycle after the count drops to 89), test=regs and
+       test=review (every FORCE write changes ``in_xoff`` at the sixth
+       core edge and not before), every run (``in_xoff`` changes only at
+       clk_core edges), ``make rel12-model-check``, ``make
+       rel12-bench-bad`` (pin_after_flop, force_out_of_state,
+       write_a_cycle_late)
+   * - 24
+     - Release 1.2: software of release 1.1 writes XOFF_HYSTERESIS as a
+       bare value. Had FORCE shared that register or its decode, such a
+       write would clear it and put a channel back in service
+     - medium
+     - FORCE has its own register at 0x014, written only at that address.
+       An H write leaves FORCE and ``in_xoff`` as they were
+     - test=regs and test=review (H written with a bare value while
+       channels are forced: no bit changes, 0x013 reads the new H and
+       0x014 reads FORCE as written), test=regs (the addresses that differ
+       from 0x014 in one bit read 0, and no write to any address changes
+       another register), ``make rel12-bench-bad`` (alias_hysteresis,
+       cleared_by_h_write, decode_without_bit3, read_without_bit3)
+   * - 25
+     - Release 1.2: FORCE meets threshold and H writes, the resets of
+       each domain, and migrations that move a depth out of or into the
+       forced channel
+     - medium
+     - FORCE holds the bit whatever the count and the other registers. A
+       core reset clears it together with ``in_xoff_q``, and a
+       register-port reset leaves it, because the register block is in the
+       core domain. Holds and moves change only the counts
+     - test=review (FORCE 0x1 to 0xF over channels below threshold - H,
+       between it and the threshold with the bit low and with it high, and
+       at the threshold, then threshold and H writes while forced; ONUs
+       held with cells migrating out of and into a forced channel),
+       test=resets_core (FORCE reads 0 after a core reset and ``in_xoff``
+       stays low), test=resets_tx_cfg (FORCE kept through a register-port
+       reset, ``in_xoff`` unchanged in every cycle), ``make
+       rel12-bench-bad`` (no_core_reset, written_by_migrate,
+       channels_reversed, any_bit_forces_all, id_of_1_1)
+   * - 26
+     - Release 1.1 left untimed a fall of ``in_xoff`` behind a loaded
+       framer, whose dequeues follow clk_tx, because the count can't be
+       seen at the ports and such a channel does not repeat cycle for
+       cycle. The register-write bound was measured, not specified
+     - low
+     - The interface gives the bound in core edges (a write at the fifth
+       edge, the bit at the sixth) and has a read return the value at the
+       fifth, so a read of CHANNEL_DEPTH gives the count from which the
+       bit is computed at a known edge
+     - test=review (threshold 100, H = 10, drains of 16 beats a cell
+       with the FIFO full: a read at the edge that computes the fall gives
+       89 and one at the edge before gives 90, after a rise by FORCE and
+       after one by the count; FORCE held while the count falls past 89
+       and cleared while the framer drains falls at the sixth edge).
+       Each drain is read once, so a single drain is held on one side of
+       its fall, and the run needs both sides after each kind of rise
 
 The review of the budgets found no fault in the boundary budgets (ingress
 343 ps, egress 920 ps), the SRAM read paths at SS, hold at FF, the grid's

@@ -1410,10 +1410,12 @@ takes the register table, the expected round-robin order and the
 held-limit case from the reference model (``model/dqb_model.py``), whose
 case files ``model/make_cases.py`` writes. The testbench and model of
 release 1.1 are those of release 1.0 with the ECO patch
-(``eco/xoff_hysteresis.patch``) applied to a copy; their register table is
-``tests/cases/registers_1_1.hex``. Its runs are selected by the
-plusarg ``test=``, and the design review lists which run covers each
-finding.
+(``eco/xoff_hysteresis.patch``) applied to a copy, and those of release
+1.2 have ``eco/xoff_force.patch`` applied after it. Their register tables
+are ``tests/cases/registers_1_1.hex`` and
+``tests/cases/registers_1_2.hex``. Its runs are selected by the plusarg
+``test=``, and the design review lists which run covers each finding. The
+runs below are those of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -1434,13 +1436,16 @@ finding.
        core reset while a stalled framer holds a beat, a cell and a register
        read in the first cycle after the release, and a migration on that
        channel whose drain must wait for its own last beat, not count the
-       stale one. Last, all three resets together. XOFF_HYSTERESIS, set
-       to 0x7FF before a core reset, must read 0 after it. Seed 1 starts
-       from a random state
+       stale one. Last, all three resets together. XOFF_HYSTERESIS and
+       XOFF_FORCE, set to 0x7FF and 0x9 before a core reset, must read 0
+       after it, and ``in_xoff`` must stay low from the end of the reset.
+       Seed 1 starts from a random state
    * - resets_tx_cfg
      - The tx and register-port resets alone, a tx reset in each cycle of
        a crossing and in each state of a migration, a register-port reset
-       in each half cycle of a write, then all three. Seed 2 starts from a
+       in each half cycle of a write, then all three. XOFF_FORCE, set to
+       0x6, must survive a register-port reset, and ``in_xoff`` must show
+       it in every core cycle through the reset. Seed 2 starts from a
        random state
    * - migrate
      - Eight migrations and a ninth, refusals, the current channel, an empty
@@ -1457,9 +1462,16 @@ finding.
        outputs change, two clk_tx pulses let the framer take exactly two
        beats, two clk_core pulses change ``in_tready`` exactly twice, and
        one ``scan_clk`` pulse resets the register port alone. Then reset
-       values and access types of all registers (XOFF_HYSTERESIS and the
-       ID of 1.1 included), refusals, access during a core reset and
-       counters read while they count
+       values and access types of all registers (XOFF_FORCE and the ID of
+       1.2 included, and unmapped addresses that differ from 0x014 in one
+       bit), and a read of every read-write register after the writes to
+       every address. Then XOFF_FORCE on idle channels, 0x1, 0x2, 0x4,
+       0x8, 0x5, 0xA and 0xF in turn, an H write with a bare value and a
+       threshold write while forced, and the clear. Each of these writes is
+       timed: ``in_xoff`` must keep its old value up to the fifth core edge
+       after the clk_cfg edge that samples the request and take the value
+       of the rule at the sixth. Then refusals, access during a core reset
+       and counters read while they count
    * - full
      - A full buffer, ``in_xoff`` against CHANNEL_DEPTH, the held limit,
        and eight ONUs held against a small limit while their frames go on
@@ -1473,7 +1485,32 @@ finding.
        held to the rule on that count. With the framers stalled so that the
        counts stay still, threshold and H writes while a bit is high, and
        an H write while a channel lies between threshold - H and the
-       threshold, with the bit high and with it low
+       threshold, with the bit high and with it low. Then XOFF_FORCE, each
+       write timed as in regs. Four channels held still lie below
+       threshold - H, between it and the threshold with the bit low and
+       with it high, and at the threshold, and FORCE goes through 0x1 to
+       0xF over them, with H and threshold writes while forced. On an idle
+       channel with threshold 100 and H = 10, bursts at H = 0 and
+       thresholds 90 and 95 give the count, and a burst with the bit forced
+       and FORCE cleared at a count of 95 or more must keep it high until
+       the count drops to 89. Behind a loaded framer (16-beat budgets with
+       the FIFO full, so that dequeues follow clk_tx) a read of
+       CHANNEL_DEPTH must give 89 at the edge that computes the fall and 90
+       at the edge before, after a rise by FORCE and after one by the
+       count. FORCE held while such a channel drains past 89 falls
+       at the clear. Last, FORCE on a channel while ONUs held with cells
+       migrate out of it and into it
+
+The count can't be watched at the ports, so the bench times ``in_xoff``
+where it knows the count: behind stalled framers, where it stands still,
+and in bursts of one-byte cells on an idle channel, which repeat cycle for
+cycle. A loaded channel does not repeat, and there each drain is checked
+at one read of CHANNEL_DEPTH. A read at the edge that computes the fall
+rules out a fall that comes early, and one at the edge before rules out a
+late one, so the run makes both, after each kind of rise. The bench aims
+the reads with numbers it learns from the earlier drains, which only cost
+a drain when they are wrong. In every run ``in_xoff`` may change only at
+a clk_core edge.
 
 Two smaller benches run on the RTL in the four-state simulator: one
 checks that no control output is unknown once a reset has acted

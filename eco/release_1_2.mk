@@ -58,3 +58,15 @@ rel12-cases-check: $(REL12_SRC)/applied
 	  test $$name = registers.hex && committed=tests/cases/registers_1_2.hex; \
 	  cmp $$file $$committed || exit 1; \
 	done
+
+# Bad copies of the release 1.2 register block, each a plausible fault of the
+# change, and the bench runs that must catch it (eco/xoff_force.faults)
+REL12_BAD_DIR := $(REL12_DIR)/bad
+REL12_FAULTS  := eco/xoff_force.faults
+
+.PHONY: rel12-bench-bad
+
+rel12-bench-bad: $(REL12_SRC)/applied
+	rm -rf $(REL12_BAD_DIR)
+	mkdir -p $(REL12_BAD_DIR)
+	eco/bench_bad.sh $(REL12_SRC) $(REL12_FAULTS) $(REL12_BAD_DIR)

@@ -53,7 +53,7 @@ spare-gds: $(SPARE_FINAL_GDS)
 SPARE_FROZEN       := signoff/$(DESIGN)_1_1_spares_frozen.toml
 SPARE_FROZEN_ARGS   = --start $(ECO_DIR)/final.def --def $(SPARE_DIR)/final.def
 
-.PHONY: spare-frozen-table spare-frozen-check
+.PHONY: spare-frozen-table spare-frozen-check spare-cost
 
 spare-frozen-table: $(SPARE_FINAL_DB) scripts/spare_frozen_table.py
 	$(PYTHON) scripts/spare_frozen_table.py $(SPARE_FROZEN_ARGS) --out $(SPARE_FROZEN)
@@ -65,3 +65,17 @@ spare-frozen-check: $(SPARE_FINAL_DB) scripts/spare_frozen_table.py
 # Whole sign-off of the spare base, with its own configuration
 spare-signoff: $(SPARE_FINAL_GDS) spare-frozen-check
 	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SPARE_SIGNOFF_OUT)
+
+# What the spares cost in leakage at the slow corner, against release 1.1
+SPARE_POWER := $(SPARE_REPORTS)/power
+
+$(SPARE_POWER)/release_1_1_SS.json: $(ECO_FINAL_DB) flow/leakage_report.tcl
+	STAGE_DB=$(ECO_FINAL_DB) PARASITICS=$(ECO_DIR)/final.spef MODE_SDC=constraints/func.sdc CORNER=SS \
+	  POWER_REPORT=$@ $(call run_pnr,flow/leakage_report.tcl,$(SPARE_LOGS)/power_release_1_1.log)
+
+$(SPARE_POWER)/base_SS.json: $(SPARE_FINAL_DB) flow/leakage_report.tcl
+	STAGE_DB=$(SPARE_FINAL_DB) PARASITICS=$(SPARE_DIR)/final.spef MODE_SDC=constraints/func.sdc CORNER=SS \
+	  POWER_REPORT=$@ $(call run_pnr,flow/leakage_report.tcl,$(SPARE_LOGS)/power_base.log)
+
+spare-cost: $(SPARE_POWER)/release_1_1_SS.json $(SPARE_POWER)/base_SS.json scripts/spare_cost.py
+	$(PYTHON) scripts/spare_cost.py --start $(SPARE_POWER)/release_1_1_SS.json --spares $(SPARE_POWER)/base_SS.json
