@@ -511,3 +511,19 @@ proc release_wires {held} {
     $net clearSpecial
   }
 }
+
+# The layout tool's options and messages for a route with the other wires
+# held come from its hook. Without one the route takes no extra options
+# and a pin that held wires shut in stops it.
+proc held_route_options {} {
+  return {}
+}
+
+proc shut_in_instances {output} {
+  return {}
+}
+
+set held_route_hook [file join [file dirname [file normalize [info script]]] .. tools hooks held_route.tcl]
+if {[file exists $held_route_hook]} {
+  source $held_route_hook
+}

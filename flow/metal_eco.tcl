@@ -275,7 +275,7 @@ dict for {name net} $touched {
 }
 set held [hold_wires [dict keys $touched]]
 global_route -end_incremental
-detailed_route -droute_end_iter 6 -skip_antennas -quick -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route -droute_end_iter 6 {*}[held_route_options] -output_drc $reports/eco_drc.rpt -verbose 1
 release_wires $held
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 check_supply_pins

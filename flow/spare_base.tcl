@@ -134,13 +134,13 @@ global_route -end_incremental
 set shut_in {}
 for {set round 0} {1} {incr round} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -droute_end_iter $route_rounds -skip_antennas -quick -output_drc $reports/spare_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -droute_end_iter $route_rounds {*}[held_route_options] \
+    -output_drc $reports/spare_drc.rpt -verbose 1} message]
   set output [utl::teeStringEnd]
   if {!$failed} {
     break
   }
-  set names [lsort -unique [regexp -all -inline -line {No access point for (spare_[^/ ]+)/} $output]]
-  set names [lsearch -all -inline -glob $names spare_*]
+  set names [lsearch -all -inline -glob [shut_in_instances $output] spare_*]
   if {[llength $names] == 0 || $round >= 10} {
     puts "spares: the route stopped ([string length $output] characters told): [string range $output end-400 end]"
     error "spares: $message"
