@@ -17,8 +17,10 @@ and port register clock arrivals from its final layout. Release 1.1 is an
 ECO on that layout (run 16): its sign-off holds the ports, pins, pin order,
 outline, the place of every release 1.0 cell and the clock tree to release
 1.0's, so those figures stand for both releases. Where 1.1 differs, the
-section below and the tables name run 16. The hand-off views of each
-release are its own. Positions are in um from the block's lower-left
+section below and the tables name run 16. Release 1.2 adds spare cells to
+the 1.1 layout (run 18), with every 1.1 cell and the clock tree held, and
+then changes only wires and vias (run 19), so the same holds for it. The
+hand-off views of each release are its own. Positions are in um from the block's lower-left
 corner, unrotated.
 
 
@@ -58,6 +60,80 @@ stretch of chain 2, which now holds 631 flops and inverts, and they hang on
 three existing clk_core leaf buffers. The chip sees the same pins, outline,
 supply pins and clock insertion. Its timing views, netlist, GDS and SPEF
 are new, in ``build/cotinga_dqb_1_1/handoff`` (``make eco-handoff``).
+
+
+Release 1.2
+===========
+
+Release 1.2 lets software take a channel out of service. The new register
+XOFF_FORCE (0x014, RW, reset 0, bits [3:0], one per channel) holds
+``in_xoff[c]`` high while its bit is set, so the traffic manager stops
+sending to that channel while it drains. XOFF_HYSTERESIS keeps its own
+address, so software written for 1.1, which writes H as a bare value,
+cannot clear a force. The ID register reads 0x0DB0_0102.
+
+=====================  =========================================================
+``in_xoff[c]``         Behaviour
+=====================  =========================================================
+FORCE[c] set           high from the sixth clk_core edge after the write's
+                       request is taken (see below), whatever the count
+FORCE[c] cleared       falls as after any rise, once CHANNEL_DEPTH *c* + H is
+                       below XOFF_THRESHOLD *c*. With threshold 100, H 10 and a
+                       count of 95 it stays high until the count drops to 89
+Core reset             clears FORCE and ``in_xoff``
+Register-port reset    leaves FORCE as it is
+Migration              a forced channel stays forced while ONUs move in or out
+=====================  =========================================================
+
+FORCE enters the next state of ``in_xoff_q``, so the pin is still driven
+by that register and its output budget is unchanged in kind. On the 1.2
+layout the ``in_xoff`` outputs keep {IN_XOFF_BUDGET} of the budget at SS (run 19).
+
+A register write takes effect at a fixed count of clk_core edges. Counting
+from the clk_cfg edge that samples ``cfg_req`` on an idle port, with the
+first clk_core edge after it as edge 1, a plain register is written at
+edge 5, and ``in_xoff`` follows a write to XOFF_FORCE, a threshold or H at
+edge 6. Where edge 1 falls inside the first synchronizer flop's resolution
+window, each count is one edge later. At 933.12 MHz the bound is 6.4 ns to
+the register and 7.5 ns to ``in_xoff`` after that clk_cfg edge.
+
+Spare cells
+-----------
+
+Release 1.2 was built in metal alone, on spare cells placed in release 1.1's
+layout, and the spares that it left are there for the next such change.
+The layout holds 46 clusters of spares, every standard cell within 22 um
+of one, and more in the register block, the queue pipeline, the egress
+slices and the west and east port-register strips. Each cluster holds scan
+flops of the design's own master (SDFHx1), two-input NAND, NOR, AND and
+OR, inverters, BUFx2 and BUFx4, AOI22, OAI22, AO22, XOR2, XNOR2 and an ICG
+clock gate. Every spare input, clock pins included, is tied to a TIELO of
+its cluster and every output is open. The spares cost 2.6 uW of leakage at
+SS and 0.4 points of utilization (run 18).
+
+The map of every spare and tie cell is ``eco/spare_map_1_2.csv``, in the
+hand-off as ``spare_map.csv``, with its cluster, the cluster's kind, the
+instance (``spare_cNN_...``), the cell, its lower-left corner and whether it
+is free or used. Release 1.2 used 52 of the 904 spares (runs/19).
+
+A chip team that has to mend the block after its base layers are fixed
+picks free spares of the needed kinds near the logic to change, moves each
+used input from its tie net to the new net, and routes only the touched
+nets. A spare flop needs its clock pin on a clk_core leaf net of the
+existing tree (a new sink, which the sign-off's clock-tree item names),
+its scan enable on the nearest register's, and a place in a scan chain by
+wire, or its faults stay unobservable and the chain files no longer match
+the netlist. The spare clock gates can gate a group of new registers. A
+tie cell that loses all its loads stays in place. The project's own flow
+does this from a patch written in RTL (``eco/metal_eco.mk``), and the map
+is written again from the layout by ``make rel12-spare-map``.
+
+In the layout release 1.2 differs from the spare base only in wires and
+vias. Every cell, fill included, keeps its place, and the pins, outline,
+supply pins and clock insertion are those of release 1.1. The four FORCE
+flops joined chain 2, which now holds 635 flops. The timing views, netlist,
+GDS and SPEF are new, in ``build/cotinga_dqb_1_2/handoff``
+(``make rel12-handoff``).
 
 
 Clocks

@@ -214,7 +214,7 @@ $(REL12_REPORTS)/eco_paths/eco_paths_%.txt: $(REL12_FINAL_DB) flow/eco_paths.tcl
 	@test -s $(REL12_SIGNOFF_OUT)/parasitics/$(call corner_of,$*).spef || \
 	  { echo "$(REL12_SIGNOFF_OUT)/parasitics/$(call corner_of,$*).spef is missing: run make signoff first"; exit 1; }
 	STAGE_DB=$(REL12_FINAL_DB) PARASITICS=$(REL12_SIGNOFF_OUT)/parasitics/$(call corner_of,$*).spef \
-	  ECO_CELLS=$(REL12_REPORTS)/eco/eco_used.txt ECO_REGISTERS="$$(sed -n 's/^clock sink \([^ ]*\) on .*/\1/p' $(REL12_REPORTS)/eco/eco_patch.txt)" REPORT_DIR=$(@D) MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) \
+	  ECO_CELLS=$(REL12_REPORTS)/eco/eco_used.txt ECO_PORTS="in_xoff*" ECO_REGISTERS="$$(sed -n 's/^clock sink \([^ ]*\) on .*/\1/p' $(REL12_REPORTS)/eco/eco_patch.txt)" REPORT_DIR=$(@D) MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) \
 	  MODE_SDC=constraints/$(call mode_of,$*).sdc \
 	  $(call run_pnr,flow/eco_paths.tcl,$(REL12_LOGS)/eco_paths_$*.log)
 

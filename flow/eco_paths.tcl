@@ -49,6 +49,19 @@ foreach {delay label} {max setup min hold} {
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
+# Output ports that the ECO's registers drive, given by name
+if {[info exists ::env(ECO_PORTS)] && $::env(ECO_PORTS) ne ""} {
+  set ports [get_ports $::env(ECO_PORTS)]
+  foreach {delay label} {max setup min hold} {
+    set path [lindex [find_timing_paths -path_delay $delay -to $ports -group_path_count 1] 0]
+    if {$path eq ""} {
+      error "ECO paths: no $label path to $::env(ECO_PORTS)"
+    }
+    puts $report [format "%-8s %-3s %-6s %-8s %8.1f  %s -> %s" $::env(MODE) $::env(CORNER) $label port \
+      [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
 close $report
 report_checks -path_delay max -through $pins -format full_clock_expanded -digits 1 > $base.setup.rpt
 report_checks -path_delay min -through $pins -format full_clock_expanded -digits 1 > $base.hold.rpt

@@ -1,16 +1,16 @@
 name,figure,value
 cotinga_dqb,bench_ingress_latency_cycles,11
 cotinga_dqb,bench_line_rate_pct,100
-cotinga_dqb,cell_area_um2,7870.08
+cotinga_dqb,cell_area_um2,8022.05
 cotinga_dqb,core_area_um2,38881.2
 cotinga_dqb,die_area_um2,40604.7
-cotinga_dqb,excepted_endpoints,21222
+cotinga_dqb,excepted_endpoints,21230
 cotinga_dqb,exceptions,29
-cotinga_dqb,hold_slack_ns,0.008932
+cotinga_dqb,hold_slack_ns,0.008717
 cotinga_dqb,max_delays_ns,6.0717
 cotinga_dqb,period_ns,1.0717
-cotinga_dqb,power_mw,63.7725
-cotinga_dqb,setup_slack_ns,0.100929
-cotinga_dqb,synth_cells,45629
-cotinga_dqb,timed_endpoints,73941
-cotinga_dqb,wire_length_um,619562
+cotinga_dqb,power_mw,63.7854
+cotinga_dqb,setup_slack_ns,0.039269
+cotinga_dqb,synth_cells,45727
+cotinga_dqb,timed_endpoints,73969
+cotinga_dqb,wire_length_um,624684
