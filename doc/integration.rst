@@ -87,7 +87,9 @@ Migration              a forced channel stays forced while ONUs move in or out
 
 FORCE enters the next state of ``in_xoff_q``, so the pin is still driven
 by that register and its output budget is unchanged in kind. On the 1.2
-layout the ``in_xoff`` outputs keep {IN_XOFF_BUDGET} of the budget at SS (run 19).
+layout the ``in_xoff`` outputs meet their budget with +163.0 ps of setup
+at SS and +40.7 ps of hold at FF (run 19, on the sign-off run's
+parasitics).
 
 A register write takes effect at a fixed count of clk_core edges. Counting
 from the clk_cfg edge that samples ``cfg_req`` on an idle port, with the
