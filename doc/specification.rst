@@ -1583,69 +1583,80 @@ Results
    * - Faults put back into the models
      - 10 of 10 caught
      - ``make -C model/murphi bad``
-   * - Sign-off of release 1.1, the ECO layout, [frozen] applied
-     - PASS, release bars, 30 checks passed (antenna, levels, faults and
-       rebuilt not applicable)
-     - run 17 (run 16 with ``--record``)
+   * - Sign-off of the spare base against release 1.1, [frozen] applied
+     - PASS, 30 checks passed (antenna, levels, faults and rebuilt not
+       applicable)
+     - run 18
+   * - Sign-off of release 1.2, the metal-only ECO, [frozen] with
+       base_layers applied
+     - PASS, 29 checks passed (antenna, levels, faults, rebuilt and record
+       not applicable)
+     - run 19 with ``--record``
    * - Setup slack, SS
-     - +100.9 ps (clk_core, func and capture), +787.3 ps in shift
-     - run 16
+     - +39.3 ps (clk_core, func and capture), +787.3 ps in shift
+     - run 19
    * - Hold slack, FF
-     - +8.9 ps
-     - run 16
+     - +8.7 ps
+     - run 19
    * - Static IR drop, fed from the M7 supply pins
      - 0.94% (5.9 mV)
-     - run 16
+     - run 19
    * - Power on the workload, SS
      - 63.8 mW, 48.7 mW of it the macros' share (their views and the
        stated figures, an estimate)
-     - run 16
+     - run 19
    * - Clock insertion at SS, func and capture (shift)
-     - clk_core 318.1 ps (307.1), clk_tx 301.6 ps (294.8)
-     - run 16, ``make eco-clock-report``
+     - clk_core 318.1 ps (307.2), clk_tx 301.6 ps (294.8)
+     - run 19, ``make rel12-clock-report``
    * - Clock skew at SS, every mode
-     - clk_core 31.1 ps, clk_tx 5.2 ps
-     - run 16, ``make eco-clock-report``
+     - clk_core 30.9 ps, clk_tx 5.2 ps
+     - run 19, ``make rel12-clock-report``
    * - Die, placed cells, utilization routed
-     - 208.872 x 194.400 um, 54,461 cells, 54.5%
-     - run 16
+     - 208.872 x 194.400 um, 55,936 cells (904 spares and 571 ties among
+       them), 54.9%
+     - run 19
    * - SLVT share
-     - 1.4% of cells
-     - run 16
+     - 1.3% of cells
+     - run 19
    * - Router markers, drc, lvs
      - 0, pass, pass
-     - run 16
+     - run 19
    * - Scan shift
-     - 16 chains of 620 to 631 flops, 16,547 bits compared
-     - run 16, ``make eco-checks``
+     - 16 chains of 620 to 635 flops, 16,607 bits compared
+     - run 19, ``make rel12-checks``
    * - Capture pulses on the final netlist
      - two from each controller
-     - run 16, ``make eco-checks``
+     - run 19, ``make rel12-checks``
    * - Mutants caught, all and control
      - 96.7%, 100%
-     - run 16
+     - run 19
    * - Coverage, lines and branches
      - 99.5%, 99.0%
-     - run 16
+     - run 19
    * - Surviving mutant invisible at the ports
      - three proofs pass, each fails without its safeguard
      - ``make mutant-proof``, ``mutant-proof-bad``
 
-Release 1.0's own figures (run 15) differ only slightly: setup +101.1 ps,
-hold +9.0 ps, 54,094 placed cells, 54.4%, SLVT 1.1%, 16 chains of 620 to
-621 flops, branch coverage 98.9%.
+Release 1.1's own figures (run 16) are setup +100.9 ps, hold +8.9 ps,
+54,461 placed cells, 54.5%, SLVT 1.4% and 16 chains of 620 to 631 flops,
+and release 1.0's (run 15) setup +101.1 ps, hold +9.0 ps, 54,094 placed
+cells, 54.4%, SLVT 1.1%, 16 chains of 620 to 621 flops, branch coverage
+98.9%. The metal-only ECO costs the hysteresis path into ``in_xoff_q[0]``
+61.6 ps of setup, because the spare OR that now ends it lies off the
+path's wire (run 19).
 
 The line rate is the lowest channel's share of framer-ready clk_tx cycles
 that carried a beat. Every bench run above passes with the testbench and
-RTL of release 1.1, the sources of release 1.0 (RTL of commit 881a55f,
-testbench of commit 93f652f) with ``eco/xoff_hysteresis.patch`` applied. The hold margin at FF
+RTL of release 1.2, the sources of release 1.0 (RTL of commit 881a55f,
+testbench of commit 93f652f) with ``eco/xoff_hysteresis.patch`` and
+``eco/xoff_force.patch`` applied. The hold margin at FF
 and every path through a macro rest on the macros' typical-only views, so
 those figures are estimates.
 
 Surviving mutant
 ----------------
 
-One mutant survives in every sign-off run (runs 10 to 16): a clock
+One mutant survives in every sign-off run (runs 10 to 19): a clock
 inversion at the write clock of a queue-table macro, in
 ``rtl/dqb_sram_table.sv``. No test can catch it, because its only effect is
 invisible at the ports, and ``make mutant-proof`` shows that with three
