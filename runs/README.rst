@@ -154,3 +154,21 @@ slow corner in the modes named, in ps. Area is standard cells and taps.
      - not rerouted globally
      - 0
      - 7,870
+   * - 18 spare base
+     - 1.1 rebuilt (DEF equal to run 17's); spares and ties placed, tie
+       nets routed with other wires held, SIGNOFF PASS against 1.1
+     - +100.9 (SS)
+     - 0
+     - +8.8 (FF)
+     - not rerouted globally (571 tie nets)
+     - 0
+     - 8,022
+   * - 19 release 1.2 metal ECO
+     - patch on 52 spares by wiring alone, SIGNOFF PASS with [frozen]
+       base_layers, recorded
+     - +39.3 (SS)
+     - 0
+     - +8.7 (FF)
+     - not rerouted globally (128 nets)
+     - 0
+     - 8,022
