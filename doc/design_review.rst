@@ -8,8 +8,8 @@ floorplan, budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Rows 1 to 10 are its findings. A
 second review of the plan added rows 11 to 15, and the migration model
 found the four holes in the contract of rows 16 to 19. Rows 20 to 22 are
-the risks of the XOFF hysteresis that release 1.1 adds, and rows 23 to 26
-those of XOFF_FORCE in release 1.2. Every fix below is part of the
+the risks of the XOFF hysteresis that release 1.1 adds, and rows 23 to 27
+those of XOFF_FORCE and the spare cells in release 1.2. Every fix below is part of the
 specification. The last column names the testbench run (by its ``test=``
 plusarg), the Murphi models (``make model``), a project check (its
 ``make`` target) or the run record (``runs/``) that covers the case, and
@@ -355,6 +355,17 @@ specification*, section Verification.
        and cleared while the framer drains falls at the sixth edge).
        Each drain is read once, so a single drain is held on one side of
        its fall, and the run needs both sides after each kind of rise
+   * - 27
+     - Release 1.2: the spare base's [frozen] table. Its kept items
+       (placement of the start cells, clock tree) never report tie cells
+       or combinational spares, and the check fails on an exception that
+       matches no change, so a table that lists every spare fails
+     - medium
+     - The table names exactly what the check reports as changed: the
+       spare flops and clock gates under the clock tree, written from the
+       layout by ``make spare-frozen-table``. No ``layers`` entry is
+       given, because the router moved other nets' wires on every layer
+     - run 18 (frozen 7 of 7, 144 exceptions), ``make spare-frozen-check``
 
 The review of the budgets found no fault in the boundary budgets (ingress
 343 ps, egress 920 ps), the SRAM read paths at SS, hold at FF, the grid's
