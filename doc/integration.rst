@@ -116,7 +116,7 @@ SS and 0.4 points of utilization (run 18).
 The map of every spare and tie cell is ``eco/spare_map_1_2.csv``, in the
 hand-off as ``spare_map.csv``, with its cluster, the cluster's kind, the
 instance (``spare_cNN_...``), the cell, its lower-left corner and whether it
-is free or used. Release 1.2 used 52 of the 904 spares (runs/19).
+is free or used. Release 1.2 used 52 of the 904 spares (run 19).
 
 A chip team that has to mend the block after its base layers are fixed
 picks free spares of the needed kinds near the logic to change, moves each
@@ -513,6 +513,10 @@ here are run 13's.
    * - Capture-pulse log
      - The two-pulse check of each controller on the final netlist
      - Delays, as described under Test
+   * - Spare map (release 1.2)
+     - Every spare and tie cell with its cluster, cell, place and whether
+       it is free or used, written from the final DEF
+     - Nothing of the spares' timing; their wiring comes from the netlist
 
 Each timing model is written from a copy of the mode's constraints without
 ``set_driving_cell``, because the model would otherwise count the port's
