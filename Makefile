@@ -183,8 +183,8 @@ SIGNOFF_JOBS  ?= 4
 # the release bars
 SIGNOFF_FLAGS ?=
 
-signoff: gds eco-gds spare-gds rel12-gds spare-frozen-check rel12-frozen-check rel12-handoff \
-         rel12-clock-report rel12-checks occ-pulse
+signoff: gds eco-gds spare-gds rel12-gds rel12-synth spare-frozen-check rel12-frozen-check \
+         rel12-handoff rel12-clock-report rel12-checks occ-pulse
 	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(filter-out --record,$(SIGNOFF_FLAGS)) --out $(SPARE_SIGNOFF_OUT)
 	signoff run $(REL12_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REL12_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory rel12-signoff-timing REL12_SIGNOFF_OUT=$(REL12_SIGNOFF_OUT)

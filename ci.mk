@@ -53,13 +53,10 @@ ci-equivalence:
 ci-early:
 	signoff run $(EARLY_CONFIG) --early $(PLACED_DEF) -j $(CI_JOBS)
 
-# The ECO of release 1.1 on the routed release 1.0 database, the spare base
-# on it and the metal-only ECO of release 1.2, their [frozen] tables, and
-# the layouts' netlists against the resynthesized ones. The spare base's
-# logic is release 1.1's, so its equivalence is left to make signoff.
+# The ECO of release 1.1 on the routed release 1.0 database, its [frozen]
+# table, and the ECO layout's netlist against the resynthesized one. The
+# spare base and the metal-only ECO of release 1.2 would add about ten
+# minutes, so make signoff checks them.
 ci-eco:
 	$(MAKE) --no-print-directory eco-gds eco-frozen-check
 	signoff run signoff/cotinga_dqb_1_1.toml --only frozen,equiv -j $(CI_JOBS) --out build/signoff/ci_eco
-	$(MAKE) --no-print-directory spare-gds spare-frozen-check rel12-gds rel12-frozen-check
-	signoff run signoff/cotinga_dqb_1_1_spares.toml --only frozen -j $(CI_JOBS) --out build/signoff/ci_spares
-	signoff run $(SIGNOFF_CONFIG) --only frozen,equiv -j $(CI_JOBS) --out build/signoff/ci_rel12
