@@ -14,3 +14,18 @@ cotinga_dqb,setup_slack_ns,0.039269
 cotinga_dqb,synth_cells,45727
 cotinga_dqb,timed_endpoints,73969
 cotinga_dqb,wire_length_um,624684
+cotinga_dqb_spares,bench_ingress_latency_cycles,11
+cotinga_dqb_spares,bench_line_rate_pct,100
+cotinga_dqb_spares,cell_area_um2,8022.05
+cotinga_dqb_spares,core_area_um2,38881.2
+cotinga_dqb_spares,die_area_um2,40604.7
+cotinga_dqb_spares,excepted_endpoints,21222
+cotinga_dqb_spares,exceptions,29
+cotinga_dqb_spares,hold_slack_ns,0.0088
+cotinga_dqb_spares,max_delays_ns,6.0717
+cotinga_dqb_spares,period_ns,1.0717
+cotinga_dqb_spares,power_mw,63.7786
+cotinga_dqb_spares,setup_slack_ns,0.100881
+cotinga_dqb_spares,synth_cells,45629
+cotinga_dqb_spares,timed_endpoints,73941
+cotinga_dqb_spares,wire_length_um,623003

@@ -3,7 +3,7 @@
 # release 1.1's.
 include = ["signoff/cotinga_dqb.limits.toml", "signoff/cotinga_dqb_common.toml",
            "signoff/cotinga_dqb_1_1_spares_frozen.toml"]
-name = "cotinga_dqb"
+name = "cotinga_dqb_spares"
 design = "eco/design.json"
 
 [files]
