@@ -172,3 +172,12 @@ slow corner in the modes named, in ps. Area is standard cells and taps.
      - not rerouted globally (128 nets)
      - 0
      - 8,022
+   * - 20 release 1.2
+     - every layout to GDS, SIGNOFF PASS with the release bars on the spare
+       base and on 1.2, clean clone
+     - +39.3 (SS)
+     - 0
+     - +8.7 (FF)
+     - not rerouted globally
+     - 0
+     - 8,022
