@@ -20,18 +20,21 @@ GDS_CELLS       := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_
 # The fakeram views have no layout
 GDS_ALLOW_EMPTY := fake.*
 
-.PHONY: cts route eco final gds clock-report clock-report-bad final-reports handoff
+.PHONY: cts route eco leakage final gds clock-report clock-report-bad clock-report-gates-bad final-reports handoff handoff-views
 
 # $(call mode_of,MODE_CORNER) and $(call corner_of,MODE_CORNER)
 mode_of   = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
 
-# Clock trees and repair at both corners
-$(STAMPS)/cts: FORCE | $(PLACE_DB)
-	$(call stamp,$(PLACE_DB) $(BACKEND_COMMON) flow/cts.tcl $(FLOW_SDC) $(CONSTRAINTS),$(TOOL_VERSIONS))
+# Clock trees and repair at both corners. A layout with spare cells placed
+# after placement starts from that stage's database instead.
+CTS_INPUT_DB    ?= $(PLACE_DB)
+
+$(STAMPS)/cts: FORCE | $(CTS_INPUT_DB)
+	$(call stamp,$(CTS_INPUT_DB) $(BACKEND_COMMON) flow/cts.tcl $(FLOW_SDC) $(CONSTRAINTS),$(TOOL_VERSIONS))
 
 $(CTS_DB): $(STAMPS)/cts
-	STAGE_DIR=$(BUILD_DIR) PLACE_DB=$(PLACE_DB) \
+	STAGE_DIR=$(BUILD_DIR) PLACE_DB=$(CTS_INPUT_DB) \
 	  $(call run_pnr,flow/cts.tcl,$(LOGS)/cts.log)
 
 cts: $(CTS_DB) $(foreach item,$(MODE_CORNERS),$(REPORTS)/cts/timing_$(item).txt)
@@ -67,12 +70,43 @@ $(ECO_DB): $(BUILD_DIR)/eco_shift.odb
 
 eco: $(ECO_DB)
 
-# Final database, DEF, netlist and parasitics
-$(STAMPS)/final: FORCE | $(ECO_DB)
-	$(call stamp,$(ECO_DB) $(BACKEND_COMMON) flow/finish.tcl $(FLOW_SDC) $(CONSTRAINTS),$(TOOL_VERSIONS))
+# Leakage recovery on the repaired layout, for a layout whose final stage
+# starts from it: swaps in functional mode, then the capture and shift
+# checks of those swaps, each taking back what its mode can't spare
+LEAKAGE_DB          := $(BUILD_DIR)/leakage.odb
+LEAKAGE_THRESHOLDS  ?= 300 200 150 100 70 50 40
+
+$(STAMPS)/leakage: FORCE | $(ECO_DB)
+	$(call stamp,$(ECO_DB) $(BUILD_DIR)/eco.spef $(BACKEND_COMMON) flow/leakage_recovery.tcl $(CONSTRAINTS),$(LEAKAGE_THRESHOLDS) $(TOOL_VERSIONS))
+
+$(BUILD_DIR)/leakage_func.odb: $(STAMPS)/leakage
+	MODE=func MODE_SDC=constraints/func.sdc REPORT_DIR=$(REPORTS)/leakage LEAKAGE_THRESHOLDS="$(LEAKAGE_THRESHOLDS)" \
+	  LEAKAGE_INPUT_DB=$(ECO_DB) LEAKAGE_INPUT_SPEF=$(BUILD_DIR)/eco.spef LEAKAGE_OUTPUT_DB=$@ \
+	  $(call run_pnr,flow/leakage_recovery.tcl,$(LOGS)/leakage_func.log)
+
+$(BUILD_DIR)/leakage_capture.odb: $(BUILD_DIR)/leakage_func.odb
+	MODE=capture MODE_SDC=constraints/capture.sdc REPORT_DIR=$(REPORTS)/leakage LEAKAGE_THRESHOLDS="" \
+	  LEAKAGE_SWAPPED=$(REPORTS)/leakage/leakage_swapped_func.txt \
+	  LEAKAGE_INPUT_DB=$< LEAKAGE_INPUT_SPEF=$(<:.odb=.spef) LEAKAGE_OUTPUT_DB=$@ \
+	  $(call run_pnr,flow/leakage_recovery.tcl,$(LOGS)/leakage_capture.log)
+
+$(LEAKAGE_DB): $(BUILD_DIR)/leakage_capture.odb
+	MODE=shift MODE_SDC=constraints/shift.sdc REPORT_DIR=$(REPORTS)/leakage LEAKAGE_THRESHOLDS="" \
+	  LEAKAGE_SWAPPED=$(REPORTS)/leakage/leakage_swapped_capture.txt \
+	  LEAKAGE_INPUT_DB=$< LEAKAGE_INPUT_SPEF=$(<:.odb=.spef) LEAKAGE_OUTPUT_DB=$@ \
+	  $(call run_pnr,flow/leakage_recovery.tcl,$(LOGS)/leakage_shift.log)
+
+leakage: $(LEAKAGE_DB)
+
+# Final database, DEF, netlist and parasitics. A layout with leakage
+# recovery after the repair rounds starts from that stage's database.
+FINAL_INPUT_DB  ?= $(ECO_DB)
+
+$(STAMPS)/final: FORCE | $(FINAL_INPUT_DB)
+	$(call stamp,$(FINAL_INPUT_DB) $(BACKEND_COMMON) flow/finish.tcl $(FLOW_SDC) $(CONSTRAINTS),$(TOOL_VERSIONS))
 
 $(FINAL_DB): $(STAMPS)/final
-	STAGE_DIR=$(BUILD_DIR) ECO_DB=$(ECO_DB) REPORT_DIR=$(REPORTS)/final \
+	STAGE_DIR=$(BUILD_DIR) ECO_DB=$(FINAL_INPUT_DB) REPORT_DIR=$(REPORTS)/final \
 	  $(call run_pnr,flow/finish.tcl,$(LOGS)/final.log)
 
 final: $(FINAL_DB) final-reports
@@ -136,6 +170,17 @@ clock-report: $(CLOCK_SINKS) scripts/clock_report.py
 # controllers meets: this target must fail
 clock-report-bad: $(CLOCK_SINKS) scripts/clock_report.py
 	$(PYTHON) scripts/clock_report.py $(REPORTS)/final --latency-ps 100 --skew-ps $(CLOCK_SKEW_PS)
+
+# With every clock gate back on the unsized ICGx1 of the RTL, the registers
+# behind the larger gated groups come after 350 ps: this target must fail
+$(REPORTS)/final_unsized/clock_sinks_%.tsv: $(FINAL_DB) flow/clock_report.tcl
+	STAGE_DB=$(FINAL_DB) PARASITICS=$(BUILD_DIR)/final.spef REPORT_DIR=$(@D) UNSIZED_GATES=1 \
+	  MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) MODE_SDC=constraints/$(call mode_of,$*).sdc \
+	  $(call run_pnr,flow/clock_report.tcl,$(LOGS)/clock_report_unsized_$*.log)
+
+clock-report-gates-bad: $(REPORTS)/final_unsized/clock_sinks_func_SS.tsv scripts/clock_report.py
+	$(PYTHON) scripts/clock_report.py $(REPORTS)/final_unsized --latency-ps $(CLOCK_LATENCY_PS) \
+	  --skew-ps $(CLOCK_SKEW_PS) --modes func --corners SS
 
 $(REPORTS)/final_clock.png: $(FINAL_DB) flow/clock_image.tcl
 	IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
@@ -219,8 +264,10 @@ $(HANDOFF_DIR)/occ_netlist.log: occ-pulse-netlist
 	@mkdir -p $(@D)
 	cp $(NETLIST_SIM_DIR)/occ_netlist.log $@
 
-handoff: $(HANDOFF_VIEWS)
+handoff-views: $(HANDOFF_VIEWS)
 	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR) $(HANDOFF_CHECK_ARGS)
+
+handoff: handoff-views
 
 # The check on a copy of the views with one Liberty emptied, another naming
 # the wrong cell, the fast-corner parasitics missing and the ground pin taken

@@ -117,7 +117,27 @@ proc is_repeater {master} {
   return [expr {![$master isBlock] && [regexp {^(BUF|INV|HB)} $name]}]
 }
 
-# Sinks behind a clock net, through the buffers and inverters of its tree
+proc is_clock_gate {master} {
+  return [expr {![$master isBlock] && [regexp {^ICG} [$master getName]]}]
+}
+
+# Output net that a tree cell passes the clock to from the given input pin,
+# or NULL where the pin ends the tree: a buffer or inverter passes its
+# input, a clock gate only its clock pin
+proc tree_output_net {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[is_repeater $master]} {
+    return [[$inst findITerm Y] getNet]
+  }
+  if {[is_clock_gate $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+    return [[$inst findITerm GCLK] getNet]
+  }
+  return NULL
+}
+
+# Sinks behind a clock net, through the buffers, inverters and clock gates
+# of its tree
 proc clock_sinks {net} {
   set sinks {}
   set nets [list $net]
@@ -134,11 +154,10 @@ proc clock_sinks {net} {
           continue
         }
         set inst [$iterm getInst]
-        if {[is_repeater [$inst getMaster]]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
-            }
+        if {[is_repeater [$inst getMaster]] || [is_clock_gate [$inst getMaster]]} {
+          set output [tree_output_net $iterm]
+          if {$output ne "NULL"} {
+            lappend next $output
           }
         } else {
           lappend sinks $iterm
@@ -150,7 +169,8 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-# Drivers of a clock tree: the buffers and inverters behind its root net
+# Cells of a clock tree: the buffers, inverters and clock gates behind its
+# root net
 proc clock_tree_cells {net} {
   set cells {}
   set nets [list $net]
@@ -158,21 +178,31 @@ proc clock_tree_cells {net} {
     set next {}
     foreach current $nets {
       foreach iterm [$current getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![is_repeater [$inst getMaster]]} {
+        if {![$iterm isInputSignal]} {
           continue
         }
-        lappend cells $inst
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-          }
+        set output [tree_output_net $iterm]
+        if {$output eq "NULL"} {
+          continue
         }
+        lappend cells [$iterm getInst]
+        lappend next $output
       }
     }
     set nets $next
   }
   return $cells
+}
+
+# Clock gates of a tree
+proc tree_clock_gates {net} {
+  set gates {}
+  foreach inst [clock_tree_cells $net] {
+    if {[is_clock_gate [$inst getMaster]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
 }
 
 # Puts a buffer of the given master at x y (um) in front of the loads of a
@@ -292,12 +322,17 @@ proc set_tree_vt {cells suffix} {
   }
 }
 
-# Tree cells that drive at least one register or macro pin
+# Buffers and inverters of a tree that drive at least one register or macro
+# pin. A clock gate is a leaf stage of its own, and a buffer that feeds only
+# gates is not a leaf.
 proc leaf_cells {root} {
   set leaves {}
   foreach inst [clock_tree_cells $root] {
+    if {![is_repeater [$inst getMaster]]} {
+      continue
+    }
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal] && ![is_repeater [[$iterm getInst] getMaster]]} {
+      if {[$iterm isInputSignal] && [tree_output_net $iterm] eq "NULL"} {
         lappend leaves $inst
         break
       }
@@ -526,4 +561,52 @@ proc shut_in_instances {output} {
 set held_route_hook [file join [file dirname [file normalize [info script]]] .. tools hooks held_route.tcl]
 if {[file exists $held_route_hook]} {
   source $held_route_hook
+}
+
+# Clock gates whose test enable is the scan_en port, through buffers
+proc scan_enabled_gates {} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![is_clock_gate [$inst getMaster]]} {
+      continue
+    }
+    set net [[$inst findITerm SE] getNet]
+    while {$net ne "NULL"} {
+      if {[llength [$net getBTerms]] > 0} {
+        if {[[lindex [$net getBTerms] 0] getName] eq "scan_en"} {
+          lappend gates $inst
+        }
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![is_repeater [[$driver getInst] getMaster]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  return $gates
+}
+
+# The timer passes no clock edge through a clock gate whose test enable is
+# held at 1, so in shift mode every register behind a gate would go
+# untimed. In the layout tool's own sessions we hold those test enables at 0
+# instead: the gate's clock arcs are the same either way, and its enable
+# check is added. Sign-off times the gates from the mode's own constraints.
+proc time_gated_registers {mode} {
+  if {$mode ne "shift"} {
+    return 0
+  }
+  set gates [scan_enabled_gates]
+  if {[llength $gates] == 0} {
+    return 0
+  }
+  suppress_message STA 1521
+  set pins {}
+  foreach inst $gates {
+    lappend pins [get_pins [$inst getName]/SE]
+  }
+  set_case_analysis 0 $pins
+  return [llength $gates]
 }

@@ -13,8 +13,17 @@ file mkdir $out
 read_corner_libraries $corner
 read_db $::env(STAGE_DB)
 read_sdc $::env(MODE_SDC)
+time_gated_registers $::env(MODE)
 source $platform_dir/setRC.tcl
 read_stage_parasitics
+
+# The bad case of the report: every gate back on the RTL's ICGx1, as
+# unsized, so that the registers behind the larger groups come late
+if {[info exists ::env(UNSIZED_GATES)]} {
+  foreach inst [scan_enabled_gates] {
+    $inst swapMaster [[ord::get_db] findMaster ICGx1_ASAP7_75t_R]
+  }
+}
 
 # The port that feeds each controller in this mode
 set feeds {
@@ -30,6 +39,12 @@ foreach {domain port} [dict get $feeds $mode] {
   set controller [dict get $controllers $domain]
   set root [clock_root_net $controller]
   set sinks [clock_sinks $root]
+  set gated [dict create]
+  foreach gate [tree_clock_gates $root] {
+    foreach iterm [clock_sinks [[$gate findITerm GCLK] getNet]] {
+      dict set gated [iterm_name $iterm] 1
+    }
+  }
   if {[llength $sinks] == 0} {
     error "no sinks behind $controller"
   }
@@ -41,6 +56,9 @@ foreach {domain port} [dict get $feeds $mode] {
     set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
     set pin [get_pins $pin_name]
     set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
+    if {[dict exists $gated $pin_name]} {
+      set kind gated
+    }
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     # A sink that this mode's clock does not reach reads as infinite; the

@@ -81,7 +81,65 @@ set tree_cells {}
 foreach root [list $core_root $tx_root $cfg_root] {
   set tree_cells [concat $tree_cells [clock_tree_cells $root]]
 }
+set gates {}
+foreach root [list $core_root $tx_root $cfg_root] {
+  set gates [concat $gates [tree_clock_gates $root]]
+}
+foreach gate $gates {
+  $gate setDoNotTouch 0
+}
 set_tree_vt $tree_cells L
+
+# Clock gates as the leaf stage
+# The builder ends a leaf at each gate's clock pin, as at a register, so the
+# registers behind a gate would come a gate's delay after the rest. Each
+# gate moves up to the input of the leaf buffer that drives it and so takes
+# that buffer's place for its registers; a buffer left with no load goes.
+# Each gate is then sized for the registers it drives, in LVT.
+set gate_sizes {8 ICGx1 14 ICGx2 20 ICGx3 27 ICGx4 34 ICGx5 44 ICGx6p67DC 1000000 ICGx8DC}
+set gate_parents 0
+set removed_leaves 0
+foreach gate $gates {
+  set clock_pin [$gate findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  set driver [$leaf_net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set leaf [$driver getInst]
+  $clock_pin disconnect
+  $clock_pin connect [[$leaf findITerm A] getNet]
+  incr gate_parents
+  set loads 0
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    set tree_cells [lsearch -all -inline -not -exact $tree_cells $leaf]
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+    incr removed_leaves
+  }
+}
+set gate_masters [dict create]
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  $output setSigType CLOCK
+  set registers [expr {[llength [$output getITerms]] - 1}]
+  foreach {limit size} $gate_sizes {
+    if {$registers <= $limit} {
+      break
+    }
+  }
+  $gate setDoNotTouch 0
+  $gate swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+  $gate setDoNotTouch 1
+  dict incr gate_masters $size
+}
+puts "clock gates: [llength $gates], $gate_parents moved above their leaf buffer,\
+  $removed_leaves leaf buffers removed, sizes [dict get $gate_masters]"
 
 # Macro clock pins on the register tree
 # Each macro gets a buffer beside its clock pin, driven by the input of the

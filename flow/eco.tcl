@@ -15,6 +15,7 @@ read_repair_libraries
 read_db $::env(ECO_INPUT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
+time_gated_registers $::env(MODE)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \

@@ -65,6 +65,7 @@ switch -- $view {
     set ::clock_tree_built 1
     read_spef $::env(PARASITICS)
     read_sdc [constraints_without_drivers $::env(MODE_SDC) $::env(SDC_COPY_DIR)]
+    time_gated_registers $mode
     set_propagated_clock [all_clocks]
 
     write_timing_model -library_name ${design_top}_${mode}_${corner} -cell_name $design_top $output

@@ -2,6 +2,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/common.tcl
+source $flow_dir/backend.tcl
 
 set_thread_count $::env(THREADS)
 set mode $::env(MODE)
@@ -11,6 +12,7 @@ file mkdir $out
 read_libraries
 read_db $::env(STAGE_DB)
 read_sdc $::env(MODE_SDC)
+time_gated_registers $::env(MODE)
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 

@@ -22,6 +22,7 @@ if {$extracted} {
   read_spef $::env(PARASITICS)
 }
 read_sdc $::env(MODE_SDC)
+time_gated_registers $::env(MODE)
 source $platform_dir/setRC.tcl
 if {$extracted} {
   set_propagated_clock [all_clocks]

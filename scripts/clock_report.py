@@ -29,6 +29,7 @@ def summarize(rows):
     worst = max(rows, key=lambda row: float(row["late_rise_ps"]))
     first = min(rows, key=lambda row: float(row["late_rise_ps"]))
     macros = [float(row["late_rise_ps"]) for row in rows if row["kind"] == "macro"]
+    gated = [float(row["late_rise_ps"]) for row in rows if row["kind"] == "gated"]
     return {
         "sinks": len(rows),
         "macros": len(macros),
@@ -38,6 +39,9 @@ def summarize(rows):
         "early_min": min(early),
         "macro_max": max(macros) if macros else None,
         "macro_min": min(macros) if macros else None,
+        "gated": len(gated),
+        "gated_max": max(gated) if gated else None,
+        "gated_min": min(gated) if gated else None,
         "slew": max(float(row["slew_ps"]) for row in rows),
         "latest": worst["sink"],
         "earliest": first["sink"],
@@ -50,6 +54,8 @@ def main():
     parser.add_argument("folder", help="folder of clock_sinks_MODE_CORNER.tsv")
     parser.add_argument("--latency-ps", type=float, default=350.0)
     parser.add_argument("--skew-ps", type=float, default=80.0)
+    parser.add_argument("--modes", nargs="+", default=list(MODES))
+    parser.add_argument("--corners", nargs="+", default=list(CORNERS))
     parser.add_argument("--out", help="summary file")
     args = parser.parse_args()
 
@@ -58,8 +64,8 @@ def main():
     faults = []
     details = []
     for domain in DOMAINS:
-        for mode in MODES:
-            for corner in CORNERS:
+        for mode in args.modes:
+            for corner in args.corners:
                 try:
                     rows = [row for row in read_sinks(args.folder, mode, corner) if row["domain"] == domain]
                 except (OSError, ValueError, KeyError) as error:
@@ -86,6 +92,9 @@ def main():
                              f"{figures['macros']:>7}{figures['max']:>9.1f}{figures['min']:>9.1f}"
                              f"{figures['skew']:>9.1f}{figures['early_min']:>9.1f}{figures['slew']:>9.1f}"
                              f"  {'fail' if misses else 'pass'}")
+                if figures["gated"]:
+                    details.append(f"{domain} {mode} {corner}: {figures['gated']} registers behind clock gates "
+                                   f"{figures['gated_min']:.1f} to {figures['gated_max']:.1f} ps")
                 if figures["macros"]:
                     details.append(f"{domain} {mode} {corner}: macro clock pins "
                                    f"{figures['macro_min']:.1f} to {figures['macro_max']:.1f} ps; "
