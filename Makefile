@@ -34,7 +34,7 @@ SCAN_TCL        := flow/scan_place.tcl flow/scan_stitch.tcl
 PLACE_TCL       := flow/place.tcl
 REPORT_TCL      := flow/report.tcl flow/summary.tcl flow/congestion.tcl
 
-.PHONY: all synth floorplan scan place reports image congestion check-floorplan signoff signoff-1.1 signoff-1.0 check-floorplan-final \
+.PHONY: all synth floorplan scan place reports image congestion check-floorplan signoff signoff-1.2 signoff-1.1 signoff-1.0 check-floorplan-final \
         check-floorplan-bad model bench clean FORCE
 .DELETE_ON_ERROR:
 
@@ -157,6 +157,7 @@ include eco/eco.mk
 include eco/release_1_2.mk
 include eco/spares.mk
 include eco/metal_eco.mk
+include eco/release_1_3.mk
 include flow/pictures.mk
 include flow/macro_margin.mk
 include formal/formal.mk
@@ -171,11 +172,11 @@ bench:
 	@echo "tb/bench.mk is missing"; exit 1
 endif
 
-# Whole sign-off of release 1.2: the layouts of releases 1.0 and 1.1, the
-# spare base and the metal-only ECO to GDS, the hand-off views, the
-# project's own checks of the targets that the command does not measure,
-# the sign-off command on the spare base and then on release 1.2, and last
-# the timing reports on the sign-off run's parasitics. signoff-1.1 and
+# Whole sign-off of release 1.3: its layout to GDS with the hand-off views,
+# release 1.2's final layout and resynthesized netlist that its [frozen] and
+# equiv checks read, the project's own checks of the targets that the
+# command does not measure, the sign-off command, and last the timing
+# reports on the sign-off run's parasitics. signoff-1.2, signoff-1.1 and
 # signoff-1.0 repeat the earlier releases' own.
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_JOBS  ?= 4
@@ -183,8 +184,13 @@ SIGNOFF_JOBS  ?= 4
 # the release bars
 SIGNOFF_FLAGS ?=
 
-signoff: gds eco-gds spare-gds rel12-gds rel12-synth spare-frozen-check rel12-frozen-check \
-         rel12-handoff rel12-clock-report rel12-checks occ-pulse
+signoff: rel12-gds rel12-synth rel13-gds rel13-handoff rel13-clock-report \
+         rel13-checks occ-pulse
+	signoff run $(REL13_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REL13_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory rel13-signoff-timing REL13_SIGNOFF_OUT=$(REL13_SIGNOFF_OUT)
+
+signoff-1.2: gds eco-gds spare-gds rel12-gds rel12-synth spare-frozen-check rel12-frozen-check \
+             rel12-handoff rel12-clock-report rel12-checks occ-pulse
 	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(filter-out --record,$(SIGNOFF_FLAGS)) --out $(SPARE_SIGNOFF_OUT)
 	signoff run $(REL12_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REL12_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory rel12-signoff-timing REL12_SIGNOFF_OUT=$(REL12_SIGNOFF_OUT)

@@ -1,0 +1,81 @@
+# Release 1.3: release 1.2's design with clock gates on its low-duty
+# register groups, in a layout of its own, included by the Makefile. The
+# sources are 1.2's with eco/clock_gating.patch applied after the two
+# released patches; the layout is built by the same flow as release 1.0,
+# with spare cells placed after placement and leakage recovery after the
+# repair rounds.
+
+REL13_DIR      := build/$(DESIGN)_1_3
+REL13_SRC      := $(REL13_DIR)/src
+REL13_PATCHES  := $(REL12_PATCHES) eco/clock_gating.patch
+REL13_DESIGN   := eco/design_1_3.json
+REL13_RTL      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(REL13_DESIGN)"))["files"]))' 2>/dev/null)
+REL13_STAMPS   := $(REL13_DIR)/stamps
+REL13_REPORTS  := $(REL13_DIR)/reports
+REL13_CONFIG   := signoff/$(DESIGN)_1_3.toml
+REL13_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_1_3
+REL13_NETLIST_SIM := build/netlist_sim_1_3
+
+# The flow's own targets, run on the 1.3 build folder
+REL13_FLOW = $(MAKE) --no-print-directory BUILD_DIR=$(REL13_DIR) RTL_FILES="$(REL13_RTL)" \
+             CTS_INPUT_DB=$(REL13_DIR)/place_spares.odb FINAL_INPUT_DB=$(REL13_DIR)/leakage.odb
+
+.PHONY: rel13-source rel13-synth rel13-place rel13-gds rel13-clock-report rel13-clock-report-bad \
+        rel13-checks rel13-handoff rel13-signoff-timing rel13-early rel13-bench
+
+# Sources of release 1.3: a copy with the three patches applied in order
+$(REL13_STAMPS)/source: FORCE
+	$(call stamp,$(ECO_COPIED) $(REL13_PATCHES),$(REL13_SRC))
+
+$(REL13_SRC)/applied: $(REL13_STAMPS)/source
+	rm -rf $(REL13_SRC)
+	mkdir -p $(REL13_SRC)
+	cp --parents $(ECO_COPIED) $(REL13_SRC)/
+	for patch in $(REL13_PATCHES); do patch -p1 -s -d $(REL13_SRC) < $$patch || exit 1; done
+	touch $@
+
+rel13-source: $(REL13_SRC)/applied
+
+rel13-synth: rel13-source
+	$(REL13_FLOW) synth
+
+rel13-place: rel13-source
+	$(REL13_FLOW) place place-spares
+
+rel13-gds: rel13-source
+	$(REL13_FLOW) gds final-reports
+
+rel13-clock-report: rel13-gds
+	$(REL13_FLOW) clock-report
+
+# A gated group's registers behind gates one size too small must break the
+# 350 ps insertion budget: this target must fail
+rel13-clock-report-bad: rel13-gds
+	$(REL13_FLOW) clock-report-gates-bad
+
+# The project's checks of the 1.3 layout: floorplan, scan shift through all
+# 16 chains and the capture pulses on the final netlist, the four-state
+# reset run on the 1.3 RTL
+rel13-checks: rel13-gds
+	$(PYTHON) scripts/check_floorplan.py --final $(REL13_DIR)/final.def
+	$(MAKE) --no-print-directory scan-shift occ-pulse-netlist NETLIST=$(REL13_DIR)/final.v \
+	  SCAN_CHAINS=$(REL13_DIR)/scan_chains.txt NETLIST_SIM_DIR=$(REL13_NETLIST_SIM)
+	@mkdir -p $(REL13_DIR)/bench
+	@printf '%s\n' $(REL13_RTL) $(REL13_SRC)/macros/*.sv $(REL13_SRC)/tb/kit_cells.sv $(REL13_SRC)/tb/reset_x_tb.sv \
+	  > $(REL13_DIR)/bench/reset_x.f
+	$(call four_state_sim,$(REL13_DIR)/bench/reset_x.f,reset_x_tb,$(REL13_DIR)/bench/reset_x.log)
+
+# The locked bench on the 1.3 RTL, every entry of its design description
+rel13-bench: rel13-source
+	eco/bench_bad.sh --good $(REL13_SRC) $(REL13_DESIGN) $(REL13_DIR)/bench_runs
+
+# Hand-off views of release 1.3, as those of release 1.0
+rel13-handoff: rel13-gds
+	$(REL13_FLOW) handoff-views spare-map
+
+# Timing on the sign-off run's own parasitics, per mode, corner and clock,
+# and the risk paths, copied into the hand-off
+rel13-signoff-timing:
+	$(REL13_FLOW) handoff-signoff-timing SIGNOFF_OUT=$(REL13_SIGNOFF_OUT)
+
+handoff: rel13-handoff
