@@ -158,6 +158,9 @@ include eco/release_1_2.mk
 include eco/spares.mk
 include eco/metal_eco.mk
 include eco/release_1_3.mk
+include eco/gating_bad.mk
+include flow/place_spares.mk
+include flow/power_plan.mk
 include flow/pictures.mk
 include flow/macro_margin.mk
 include formal/formal.mk

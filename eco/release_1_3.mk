@@ -21,7 +21,7 @@ REL13_FLOW = $(MAKE) --no-print-directory BUILD_DIR=$(REL13_DIR) RTL_FILES="$(RE
              CTS_INPUT_DB=$(REL13_DIR)/place_spares.odb FINAL_INPUT_DB=$(REL13_DIR)/leakage.odb
 
 .PHONY: rel13-source rel13-synth rel13-place rel13-gds rel13-clock-report rel13-clock-report-bad \
-        rel13-checks rel13-handoff rel13-signoff-timing rel13-early rel13-bench
+        rel13-checks rel13-handoff rel13-signoff-timing
 
 # Sources of release 1.3: a copy with the three patches applied in order
 $(REL13_STAMPS)/source: FORCE
@@ -64,10 +64,6 @@ rel13-checks: rel13-gds
 	@printf '%s\n' $(REL13_RTL) $(REL13_SRC)/macros/*.sv $(REL13_SRC)/tb/kit_cells.sv $(REL13_SRC)/tb/reset_x_tb.sv \
 	  > $(REL13_DIR)/bench/reset_x.f
 	$(call four_state_sim,$(REL13_DIR)/bench/reset_x.f,reset_x_tb,$(REL13_DIR)/bench/reset_x.log)
-
-# The locked bench on the 1.3 RTL, every entry of its design description
-rel13-bench: rel13-source
-	eco/bench_bad.sh --good $(REL13_SRC) $(REL13_DESIGN) $(REL13_DIR)/bench_runs
 
 # Hand-off views of release 1.3, as those of release 1.0
 rel13-handoff: rel13-gds

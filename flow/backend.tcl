@@ -483,8 +483,61 @@ proc check_constrained_with_tree {} {
     error "[llength $unconstrained] endpoints are unconstrained: [lrange $unconstrained 0 9]"
   }
   if {[regexp {There are (\d+) unclocked} $text -> unclocked] && $unclocked > 0} {
-    error "$unclocked register clock pins without a clock"
+    if {[info exists ::env(ALLOW_TIED_CLOCKS)] && $::env(ALLOW_TIED_CLOCKS)} {
+      set unclocked [untied_clock_pins $text $unclocked]
+    }
+    if {$unclocked > 0} {
+      error "$unclocked register clock pins without a clock"
+    }
   }
+}
+
+# Spare flops placed with the design have their clock pins on a tie cell.
+# With ALLOW_TIED_CLOCKS set, such pins pass the check above; it is unset
+# in the flows of releases 1.0 to 1.2, which keep the check as it was.
+proc untied_clock_pins {text count} {
+  set block [ord::get_db_block]
+  set tied {}
+  set untied {}
+  set listing 0
+  foreach line [split $text "\n"] {
+    if {[regexp {There are \d+ unclocked} $line]} {
+      set listing 1
+      continue
+    }
+    if {!$listing} {
+      continue
+    }
+    if {![regexp {^\s+(\S+)/([^/\s]+)$} $line -> inst_name pin_name]} {
+      break
+    }
+    set inst [$block findInst $inst_name]
+    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
+    set tie_driven 0
+    if {$net ne "NULL"} {
+      set drivers {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers [[[$iterm getInst] getMaster] getName]
+        }
+      }
+      set tie_driven [expr {[llength $drivers] == 1 && [string match TIE* [lindex $drivers 0]]}]
+    }
+    if {$tie_driven} {
+      lappend tied $inst_name/$pin_name
+    } else {
+      lappend untied $inst_name/$pin_name
+    }
+  }
+  if {[llength $tied] + [llength $untied] != $count} {
+    error "check_setup reported $count unclocked register clock pins, and only\
+      [expr {[llength $tied] + [llength $untied]}] could be read"
+  }
+  puts "[llength $tied] register clock pins tied off: [lrange $tied 0 9]"
+  if {[llength $untied] > 0} {
+    puts "register clock pins without a clock: [lrange $untied 0 9]"
+  }
+  return [llength $untied]
 }
 
 # Markers that the router's checker finds on the routed design now
@@ -609,4 +662,110 @@ proc time_gated_registers {mode} {
   }
   set_case_analysis 0 $pins
   return [llength $gates]
+}
+
+# Splits a list of {iterm x y} by halves across its longer side until each
+# part holds at most max_loads pins within a box of max_span (half
+# perimeter, um)
+proc split_by_place {loads max_loads max_span} {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend xs [lindex $load 1]
+    lappend ys [lindex $load 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= 1 || ([llength $loads] <= $max_loads && $width + $height <= $max_span)} {
+    return [list $loads]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $max_loads $max_span] \
+    [split_by_place [lrange $sorted $half end] $max_loads $max_span]]
+}
+
+# Regroups the registers behind the clock gates by place. The RTL splits a
+# wide register behind several gates of one enable by bit range, and the
+# placer spreads those bits over the die; here the registers of all gates
+# with one enable are split into compact groups, one gate each, and a gate
+# more is made where the groups outnumber the gates. Each gate is placed
+# at its group's centre. Returns the gates.
+proc regroup_clock_gates {gates max_loads max_span} {
+  set block [ord::get_db_block]
+  set by_enable [dict create]
+  foreach gate $gates {
+    $gate setDoNotTouch 0
+    dict lappend by_enable [[[$gate findITerm ENA] getNet] getName] $gate
+  }
+  set result {}
+  dict for {enable members} $by_enable {
+    set loads {}
+    foreach gate $members {
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        # A scan lockup latch behind a gate stands where its chain changes
+        # domain, often far from the gate's registers. It is clocked only in
+        # shift, where every gate is open, so it goes on the gate's input.
+        if {[regexp {^(DLL|DHL)} [[[$iterm getInst] getMaster] getName]]} {
+          $iterm disconnect
+          $iterm connect [[$gate findITerm CLK] getNet]
+          continue
+        }
+        lassign [$iterm getAvgXY] - x y
+        lappend loads [list $iterm [microns $x] [microns $y]]
+      }
+    }
+    set groups [split_by_place $loads $max_loads $max_span]
+    set groups [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups]
+    set first [lindex $members 0]
+    set count 0
+    foreach group $groups {
+      if {$count < [llength $members]} {
+        set gate [lindex $members $count]
+        set output [[$gate findITerm GCLK] getNet]
+      } else {
+        set name "[$first getName]_$count"
+        set gate [odb::dbInst_create $block [$first getMaster] $name]
+        foreach pin {CLK ENA SE} {
+          [$gate findITerm $pin] connect [[$first findITerm $pin] getNet]
+        }
+        set output [odb::dbNet_create $block "${name}_gclk"]
+        [$gate findITerm GCLK] connect $output
+        set group_of_first [$first getGroup]
+        if {$group_of_first ne "NULL"} {
+          $group_of_first addInst $gate
+        }
+      }
+      $output setSigType CLOCK
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        lassign $load iterm x y
+        if {[$iterm getNet] ne $output} {
+          $iterm disconnect
+          $iterm connect $output
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      lassign [snap_to_rows [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] gx gy
+      $gate setLocation [dbu $gx] [dbu $gy]
+      $gate setPlacementStatus PLACED
+      lappend result $gate
+      incr count
+    }
+    # Gates left without registers, where an enable had more gates than
+    # groups
+    for {} {$count < [llength $members]} {incr count} {
+      set gate [lindex $members $count]
+      set output [[$gate findITerm GCLK] getNet]
+      odb::dbInst_destroy $gate
+      odb::dbNet_destroy $output
+    }
+  }
+  return $result
 }

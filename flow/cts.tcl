@@ -67,6 +67,36 @@ foreach iterm $macro_clocks {
 set core_root [clock_root_net u_occ_core]
 set tx_root [clock_root_net u_occ_tx]
 set cfg_root [clock_root_net u_cfg_clock_mux]
+
+# Clock gates
+# The RTL splits a wide register behind several gates of one enable by bit
+# range, and the placer spreads those bits over the die. So the registers of
+# each enable are regrouped by place, at most gate_max_registers within
+# gate_max_span um (half perimeter) to a gate, with gates copied as needed.
+# The builder passes through the gates and balances the registers behind
+# them with the rest, so each gate is sized for its registers first, in LVT,
+# a size above what the slew alone asks: each picosecond of a gate's delay
+# delays every other register of the domain too.
+set gate_max_registers 32
+set gate_max_span 40.0
+set gate_sizes {4 ICGx2 8 ICGx3 12 ICGx4 16 ICGx5 24 ICGx6p67DC 1000000 ICGx8DC}
+set gates {}
+foreach root [list $core_root $tx_root $cfg_root] {
+  set gates [concat $gates [tree_clock_gates $root]]
+}
+set gate_count [llength $gates]
+set gates [regroup_clock_gates $gates $gate_max_registers $gate_max_span]
+foreach gate $gates {
+  set registers [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
+  foreach {limit size} $gate_sizes {
+    if {$registers <= $limit} {
+      break
+    }
+  }
+  $gate swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+}
+puts "clock gates regrouped by place: $gate_count -> [llength $gates]"
+
 set clock_buffers {}
 foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
   lappend clock_buffers BUFx${size}_ASAP7_75t_L
@@ -81,65 +111,35 @@ set tree_cells {}
 foreach root [list $core_root $tx_root $cfg_root] {
   set tree_cells [concat $tree_cells [clock_tree_cells $root]]
 }
-set gates {}
-foreach root [list $core_root $tx_root $cfg_root] {
-  set gates [concat $gates [tree_clock_gates $root]]
-}
-foreach gate $gates {
-  $gate setDoNotTouch 0
-}
 set_tree_vt $tree_cells L
 
-# Clock gates as the leaf stage
-# The builder ends a leaf at each gate's clock pin, as at a register, so the
-# registers behind a gate would come a gate's delay after the rest. Each
-# gate moves up to the input of the leaf buffer that drives it and so takes
-# that buffer's place for its registers; a buffer left with no load goes.
-# Each gate is then sized for the registers it drives, in LVT.
-set gate_sizes {8 ICGx1 14 ICGx2 20 ICGx3 27 ICGx4 34 ICGx5 44 ICGx6p67DC 1000000 ICGx8DC}
-set gate_parents 0
-set removed_leaves 0
-foreach gate $gates {
-  set clock_pin [$gate findITerm CLK]
-  set leaf_net [$clock_pin getNet]
-  set driver [$leaf_net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set leaf [$driver getInst]
-  $clock_pin disconnect
-  $clock_pin connect [[$leaf findITerm A] getNet]
-  incr gate_parents
-  set loads 0
-  foreach iterm [$leaf_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
+# Gates sized up where the slew at their registers is over the aim, now
+# that their clock pins see the tree's slew
+set gate_slew_aim 35.0
+set gate_order {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+for {set pass 0} {$pass < 6} {incr pass} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach gate $gates {
+    set slew [get_property [get_pins [$gate getName]/GCLK] slew_max_rise]
+    regexp {^(ICG[^_]+)_} [[$gate getMaster] getName] -> size
+    set next [expr {[lsearch -exact $gate_order $size] + 1}]
+    if {$slew > $gate_slew_aim && $next < [llength $gate_order]} {
+      $gate swapMaster [[ord::get_db] findMaster [lindex $gate_order $next]_ASAP7_75t_L]
+      incr resized
     }
   }
-  if {$loads == 0} {
-    set tree_cells [lsearch -all -inline -not -exact $tree_cells $leaf]
-    odb::dbInst_destroy $leaf
-    odb::dbNet_destroy $leaf_net
-    incr removed_leaves
+  if {$resized == 0} {
+    break
   }
 }
 set gate_masters [dict create]
 foreach gate $gates {
-  set output [[$gate findITerm GCLK] getNet]
-  $output setSigType CLOCK
-  set registers [expr {[llength [$output getITerms]] - 1}]
-  foreach {limit size} $gate_sizes {
-    if {$registers <= $limit} {
-      break
-    }
-  }
-  $gate setDoNotTouch 0
-  $gate swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
-  $gate setDoNotTouch 1
+  regexp {^(ICG[^_]+)_} [[$gate getMaster] getName] -> size
   dict incr gate_masters $size
 }
-puts "clock gates: [llength $gates], $gate_parents moved above their leaf buffer,\
-  $removed_leaves leaf buffers removed, sizes [dict get $gate_masters]"
+puts "clock gates: [llength $gates], sizes [lsort -stride 2 [dict get $gate_masters]]"
+
 
 # Macro clock pins on the register tree
 # Each macro gets a buffer beside its clock pin, driven by the input of the
