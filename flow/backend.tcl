@@ -423,8 +423,9 @@ proc remove_clock_buffer {inst} {
 
 # Puts buffers in front of the given loads of a net, one after the other,
 # while the measured arrival is short of the target, and takes the last one
-# out again where it leaves a larger gap than before. Returns the buffers.
-proc pad_until {net loads master name_stem x y arrival_script target} {
+# out again where it leaves a larger gap than before, or passes the target
+# by more than the overshoot given. Returns the buffers.
+proc pad_until {net loads master name_stem x y arrival_script target {overshoot 1e9}} {
   set pads {}
   for {set count 0} {$count < 12} {incr count} {
     set gap [expr {$target - [uplevel #0 $arrival_script]}]
@@ -436,7 +437,7 @@ proc pad_until {net loads master name_stem x y arrival_script target} {
     set loads {}
     estimate_parasitics -placement
     set after [expr {$target - [uplevel #0 $arrival_script]}]
-    if {abs($after) > $gap} {
+    if {abs($after) > $gap || -$after > $overshoot} {
       remove_clock_buffer $pad
       estimate_parasitics -placement
       break

@@ -76,10 +76,12 @@ set cfg_root [clock_root_net u_cfg_clock_mux]
 # The builder passes through the gates and balances the registers behind
 # them with the rest, so each gate is sized for its registers first, in LVT,
 # a size above what the slew alone asks: each picosecond of a gate's delay
-# delays every other register of the domain too.
-set gate_max_registers 32
+# delays every other register of the domain too. The double-height DC sizes
+# split their clock pin, and the router closes rings through it, so ICGx5
+# is the largest; that is why a gate takes at most 24 registers.
+set gate_max_registers 24
 set gate_max_span 40.0
-set gate_sizes {4 ICGx2 8 ICGx3 12 ICGx4 16 ICGx5 24 ICGx6p67DC 1000000 ICGx8DC}
+set gate_sizes {4 ICGx2 8 ICGx3 12 ICGx4 1000000 ICGx5}
 set gates {}
 foreach root [list $core_root $tx_root $cfg_root] {
   set gates [concat $gates [tree_clock_gates $root]]
@@ -113,10 +115,28 @@ foreach root [list $core_root $tx_root $cfg_root] {
 }
 set_tree_vt $tree_cells L
 
+# Trunk in SLVT where the tree has gates
+# A gate puts one more stage in front of its registers, and the builder
+# delays the rest of the domain to match, some 30 ps over the ungated tree.
+# The buffers above the leaves go to SLVT to win that back; they are about
+# a hundred cells, so leakage rises by some 20 uW.
+set gated_tree [expr {[llength $gates] > 0}]
+if {$gated_tree} {
+  set leaves [leaf_cells $core_root]
+  set trunk {}
+  foreach inst [clock_tree_cells $core_root] {
+    if {[is_repeater [$inst getMaster]] && [lsearch -exact $leaves $inst] < 0} {
+      lappend trunk $inst
+    }
+  }
+  set_tree_vt $trunk SL
+  puts "clk_core trunk in SLVT: [llength $trunk] cells"
+}
+
 # Gates sized up where the slew at their registers is over the aim, now
 # that their clock pins see the tree's slew
 set gate_slew_aim 35.0
-set gate_order {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+set gate_order {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 for {set pass 0} {$pass < 6} {incr pass} {
   estimate_parasitics -placement
   set resized 0
@@ -219,6 +239,10 @@ foreach controller {u_occ_core u_occ_tx} {
   }
 }
 estimate_parasitics -placement
+# With gates, the placement's estimate of a feed pad fell 20 ps short of the
+# routed delay, and a pad that passes the other feed makes its mode the
+# later one; there a pad may not pass it at all.
+set feed_overshoot [expr {$gated_tree ? 0.0 : 1e9}]
 foreach {controller root} [list u_occ_core $core_root u_occ_tx $tx_root] {
   set mux_name $controller.u_mux.u_mux
   set mux [$block findInst $mux_name]
@@ -239,7 +263,8 @@ foreach {controller root} [list u_occ_core $core_root u_occ_tx $tx_root] {
   }
   set early_side [expr {$late_side eq "A" ? "B" : "A"}]
   set pads [pad_until [$input getNet] [list $input] $pad_master $name $x $y \
-    [list mux_mean_arrival $root $mux_name $early_side] [mux_mean_arrival $root $mux_name $late_side]]
+    [list mux_mean_arrival $root $mux_name $early_side] [mux_mean_arrival $root $mux_name $late_side] \
+    $feed_overshoot]
   set tree_cells [concat $tree_cells $pads]
   puts [format "%s: %d pads, mean sink arrival %.1f ps from the PLL clock, %.1f ps from scan_clk" \
     $controller [llength $pads] [mux_mean_arrival $root $mux_name A] [mux_mean_arrival $root $mux_name B]]
