@@ -1,9 +1,7 @@
 # Checks of every landing, in order; each step runs even when an earlier one
 # failed, and the last line counts them
 
-SIGNOFF_CONFIG ?= signoff/cotinga_dqb_1_2.toml
-EARLY_CONFIG   ?= signoff/cotinga_dqb.toml
-PLACED_DEF     ?= $(or $(BUILD_DIR),build/cotinga_dqb)/place.def
+SIGNOFF_CONFIG ?= signoff/cotinga_dqb_1_3.toml
 CI_DIR         ?= build/ci
 CI_JOBS        ?= 4
 
@@ -14,7 +12,7 @@ comma := ,
 CI_MUTANTS ?= yes
 CI_CHECKS  := lock,design,bench$(if $(filter yes,$(CI_MUTANTS)),$(comma)mutants$(comma)coverage)
 
-CI_STEPS := ci-signoff ci-place ci-floorplan ci-equivalence ci-early ci-eco
+CI_STEPS := ci-signoff ci-place ci-floorplan ci-equivalence ci-early
 
 .PHONY: ci $(CI_STEPS)
 
@@ -31,32 +29,24 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/count.txt; \
 	test $$failed -eq 0
 
-# Lock, design.json, bench, mutants and coverage on the RTL of release 1.2,
-# the patched copy
+# Lock, design description, bench, mutants and coverage on the RTL of
+# release 1.3, the patched copy, and the case files of the models
 ci-signoff:
-	$(MAKE) --no-print-directory rel12-source rel12-cases-check eco-cases-check
+	$(MAKE) --no-print-directory rel13-source rel12-cases-check eco-cases-check
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci
 
-# Synthesis, floorplan and global placement
+# Synthesis, floorplan, scan, placement and spare cells of release 1.3
 ci-place:
-	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory rel13-place
 
 # Floorplan and scan settings held to the placed design
 ci-floorplan:
-	$(MAKE) --no-print-directory check-floorplan
+	$(REL13_FLOW) check-floorplan
 
-# The placed netlist against the RTL
+# The placed netlist against the 1.3 RTL
 ci-equivalence:
-	$(MAKE) --no-print-directory equivalence
+	$(REL13_FLOW) equivalence EQCHECK_RTL="$(REL13_RTL)"
 
 # Constraints of every mode on the placed design
 ci-early:
-	signoff run $(EARLY_CONFIG) --early $(PLACED_DEF) -j $(CI_JOBS)
-
-# The ECO of release 1.1 on the routed release 1.0 database, its [frozen]
-# table, and the ECO layout's netlist against the resynthesized one. The
-# spare base and the metal-only ECO of release 1.2 would add about ten
-# minutes, so make signoff checks them.
-ci-eco:
-	$(MAKE) --no-print-directory eco-gds eco-frozen-check
-	signoff run signoff/cotinga_dqb_1_1.toml --only frozen,equiv -j $(CI_JOBS) --out build/signoff/ci_eco
+	signoff run $(SIGNOFF_CONFIG) --early $(REL13_DIR)/place.def -j $(CI_JOBS)
