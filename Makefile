@@ -62,8 +62,12 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 synth: $(SYNTH_NETLIST)
 
 # Floorplan: die, macros, taps, pins, power grid, scan swap
-$(STAMPS)/floorplan: FORCE | $(SYNTH_NETLIST)
-	$(call stamp,$(SYNTH_NETLIST) $(FLOW_COMMON) $(FLOORPLAN_TCL) $(FLOW_SDC) $(CONSTRAINTS),$(TOOL_VERSIONS))
+# PIN_SOURCE_DEF, where given, is an earlier layout whose pins this one keeps
+PIN_SOURCE_DEF  ?=
+export PIN_SOURCE_DEF
+
+$(STAMPS)/floorplan: FORCE | $(SYNTH_NETLIST) $(PIN_SOURCE_DEF)
+	$(call stamp,$(SYNTH_NETLIST) $(PIN_SOURCE_DEF) $(FLOW_COMMON) $(FLOORPLAN_TCL) $(FLOW_SDC) $(CONSTRAINTS),$(TOOL_VERSIONS))
 
 $(FLOORPLAN_DB): $(STAMPS)/floorplan
 	STAGE_DIR=$(BUILD_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \

@@ -18,7 +18,8 @@ REL13_NETLIST_SIM := build/netlist_sim_1_3
 
 # The flow's own targets, run on the 1.3 build folder
 REL13_FLOW = $(MAKE) --no-print-directory BUILD_DIR=$(REL13_DIR) RTL_FILES="$(REL13_RTL)" \
-             CTS_INPUT_DB=$(REL13_DIR)/place_spares.odb FINAL_INPUT_DB=$(REL13_DIR)/leakage.odb
+             CTS_INPUT_DB=$(REL13_DIR)/place_spares.odb FINAL_INPUT_DB=$(REL13_DIR)/leakage.odb \
+             PIN_SOURCE_DEF=$(REL12_DIR)/final.def
 
 .PHONY: rel13-source rel13-synth rel13-place rel13-gds rel13-clock-report rel13-clock-report-bad \
         rel13-checks rel13-handoff rel13-signoff-timing
@@ -39,10 +40,12 @@ rel13-source: $(REL13_SRC)/applied
 rel13-synth: rel13-source
 	$(REL13_FLOW) synth
 
-rel13-place: rel13-source
+# The floorplan keeps the pins of release 1.2's final layout, so 1.2 is
+# built first
+rel13-place: rel13-source rel12-gds
 	$(REL13_FLOW) place place-spares
 
-rel13-gds: rel13-source
+rel13-gds: rel13-source rel12-gds
 	$(REL13_FLOW) gds final-reports
 
 rel13-clock-report: rel13-gds

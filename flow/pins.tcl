@@ -55,3 +55,46 @@ foreach channel {0 1 2 3} {
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -corner_avoidance 4 -min_distance $pin_min_tracks -min_distance_in_tracks
+
+# Pins of an earlier layout
+# A layout that a chip takes in the place of an earlier one keeps that
+# layout's signal pins: each goes where PIN_SOURCE_DEF has it, on the same
+# layer and with the same size. The regions and the grid still read the
+# spans above.
+if {[info exists ::env(PIN_SOURCE_DEF)] && $::env(PIN_SOURCE_DEF) ne ""} {
+  set handle [open $::env(PIN_SOURCE_DEF)]
+  set text [read $handle]
+  close $handle
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units
+  set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+  set placed 0
+  foreach entry [split $section ";"] {
+    if {![regexp {^\s*- (\S+) } $entry -> name]} {
+      continue
+    }
+    if {[string match "*USE POWER*" $entry] || [string match "*USE GROUND*" $entry] || [string match "*SPECIAL*" $entry]} {
+      continue
+    }
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1]
+        || ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $entry -> - x y orientation]} {
+      error "pin $name of $::env(PIN_SOURCE_DEF) has no layer or place"
+    }
+    if {$orientation ne "N"} {
+      error "pin $name of $::env(PIN_SOURCE_DEF) is turned ($orientation)"
+    }
+    set name [string map {\\ {}} $name]
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "pin $name of $::env(PIN_SOURCE_DEF) is not a port"
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {double($x + ($x0 + $x1) / 2.0) / $def_units}] [expr {double($y + ($y0 + $y1) / 2.0) / $def_units}]] \
+      -pin_size [list [expr {double($x1 - $x0) / $def_units}] [expr {double($y1 - $y0) / $def_units}]]
+    incr placed
+  }
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      error "port [$bterm getName] has no pin in $::env(PIN_SOURCE_DEF)"
+    }
+  }
+  puts "pins: $placed placed as in $::env(PIN_SOURCE_DEF)"
+}
