@@ -191,7 +191,7 @@ SIGNOFF_JOBS  ?= 4
 # the release bars
 SIGNOFF_FLAGS ?=
 
-signoff: rel12-gds rel12-synth rel13-gds rel13-handoff rel13-clock-report \
+signoff: rel12-gds rel12-synth rel13-pin-check rel13-gds rel13-handoff rel13-clock-report \
          rel13-checks occ-pulse
 	signoff run $(REL13_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REL13_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory rel13-signoff-timing REL13_SIGNOFF_OUT=$(REL13_SIGNOFF_OUT)

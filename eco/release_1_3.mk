@@ -15,13 +15,15 @@ REL13_REPORTS  := $(REL13_DIR)/reports
 REL13_CONFIG   := signoff/$(DESIGN)_1_3.toml
 REL13_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_1_3
 REL13_NETLIST_SIM := build/netlist_sim_1_3
+# The signal pins of release 1.2's final layout, which 1.3 keeps (generated)
+REL13_PINS     := eco/pins_1_2.def
 
 # The flow's own targets, run on the 1.3 build folder
 REL13_FLOW = $(MAKE) --no-print-directory BUILD_DIR=$(REL13_DIR) RTL_FILES="$(REL13_RTL)" \
              CTS_INPUT_DB=$(REL13_DIR)/place_spares.odb FINAL_INPUT_DB=$(REL13_DIR)/leakage.odb \
-             PIN_SOURCE_DEF=$(REL12_DIR)/final.def
+             PIN_SOURCE_DEF=$(REL13_PINS)
 
-.PHONY: rel13-source rel13-synth rel13-place rel13-gds rel13-clock-report rel13-clock-report-bad \
+.PHONY: rel13-source rel13-synth rel13-place rel13-gds rel13-pin-table rel13-pin-check rel13-clock-report rel13-clock-report-bad \
         rel13-checks rel13-handoff rel13-signoff-timing
 
 # Sources of release 1.3: a copy with the three patches applied in order
@@ -40,13 +42,19 @@ rel13-source: $(REL13_SRC)/applied
 rel13-synth: rel13-source
 	$(REL13_FLOW) synth
 
-# The floorplan keeps the pins of release 1.2's final layout, so 1.2 is
-# built first
-rel13-place: rel13-source rel12-gds
+rel13-place: rel13-source
 	$(REL13_FLOW) place place-spares
 
-rel13-gds: rel13-source rel12-gds
+rel13-gds: rel13-source
 	$(REL13_FLOW) gds final-reports
+
+# The pin table that the 1.3 floorplan reads, written from release 1.2's
+# final layout; the committed table must be what the generator writes now
+rel13-pin-table: rel12-gds
+	$(PYTHON) scripts/pin_table.py --def $(REL12_DIR)/final.def --out $(REL13_PINS)
+
+rel13-pin-check: rel12-gds
+	$(PYTHON) scripts/pin_table.py --def $(REL12_DIR)/final.def --check $(REL13_PINS)
 
 rel13-clock-report: rel13-gds
 	$(REL13_FLOW) clock-report
@@ -68,9 +76,11 @@ rel13-checks: rel13-gds
 	  > $(REL13_DIR)/bench/reset_x.f
 	$(call four_state_sim,$(REL13_DIR)/bench/reset_x.f,reset_x_tb,$(REL13_DIR)/bench/reset_x.log)
 
-# Hand-off views of release 1.3, as those of release 1.0
+# Hand-off views of release 1.3, as those of release 1.0, and the map of
+# its spare cells
 rel13-handoff: rel13-gds
 	$(REL13_FLOW) handoff-views spare-map
+	cp $(REL13_DIR)/spare_map.csv $(REL13_DIR)/handoff/spare_map.csv
 
 # Timing on the sign-off run's own parasitics, per mode, corner and clock,
 # and the risk paths, copied into the hand-off
