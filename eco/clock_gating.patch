@@ -1,8 +1,7 @@
 diff --git a/rtl/cotinga_dqb.sv b/rtl/cotinga_dqb.sv
-index 1ab82b1..9666a07 100644
 --- a/rtl/cotinga_dqb.sv
 +++ b/rtl/cotinga_dqb.sv
-@@ -289,6 +289,7 @@ module cotinga_dqb #(
+@@ -289,6 +289,7 @@
      .clk             (core_clk),
      .rst_n           (core_rst_n),
      .port_rst_n      (core_gate_rst_n),
@@ -10,7 +9,7 @@ index 1ab82b1..9666a07 100644
      .in_tvalid       (in_tvalid),
      .in_tready       (in_tready),
      .in_tdata        (in_tdata),
-@@ -340,6 +341,7 @@ module cotinga_dqb #(
+@@ -340,6 +341,7 @@
      .clk                 (core_clk),
      .rst_n               (core_rst_n),
      .check_reset_n       (check_reset_n),
@@ -18,7 +17,7 @@ index 1ab82b1..9666a07 100644
      .init_active         (init_active),
      .init_row            (init_row),
      .enqueue_slot        (enqueue_slot),
-@@ -524,6 +526,7 @@ module cotinga_dqb #(
+@@ -524,6 +526,7 @@
        .clk           (core_clk),
        .rst_n         (core_rst_n),
        .check_reset_n (check_reset_n),
@@ -26,7 +25,7 @@ index 1ab82b1..9666a07 100644
        .reserve       (channel_grant[channel]),
        .room          (prefetch_room[channel]),
        .empty         (prefetch_empty[channel]),
-@@ -544,6 +547,7 @@ module cotinga_dqb #(
+@@ -544,6 +547,7 @@
      dqb_egress_fifo u_egress_fifo (
        .core_clk       (core_clk),
        .core_rst_n     (core_rst_n),
@@ -34,7 +33,7 @@ index 1ab82b1..9666a07 100644
        .write_valid    (fifo_write_valid[channel]),
        .write_beat     (fifo_write_beat[channel]),
        .write_ready    (fifo_write_ready[channel]),
-@@ -607,6 +611,7 @@ module cotinga_dqb #(
+@@ -607,6 +611,7 @@
    ) u_migrate (
      .clk                (core_clk),
      .rst_n              (core_rst_n),
@@ -42,7 +41,7 @@ index 1ab82b1..9666a07 100644
      .init_active        (init_active),
      .init_row           (init_row),
      .in_pause_valid     (in_pause_valid),
-@@ -672,6 +677,7 @@ module cotinga_dqb #(
+@@ -672,6 +677,7 @@
    dqb_regs u_regs (
      .clk              (core_clk),
      .rst_n            (core_rst_n),
@@ -51,7 +50,6 @@ index 1ab82b1..9666a07 100644
      .core_request     (core_request),
      .core_write       (core_write),
 diff --git a/rtl/dqb_egress_fifo.sv b/rtl/dqb_egress_fifo.sv
-index 59f27f6..0e0d52e 100644
 --- a/rtl/dqb_egress_fifo.sv
 +++ b/rtl/dqb_egress_fifo.sv
 @@ -9,6 +9,7 @@
@@ -62,7 +60,16 @@ index 59f27f6..0e0d52e 100644
    input  logic        write_valid,
    input  logic [26:0] write_beat,
    output logic        write_ready,
-@@ -130,10 +131,25 @@ module dqb_egress_fifo (
+@@ -26,7 +27,7 @@
+ 
+   localparam int DEPTH = 16;
+ 
+-  logic [26:0] storage_q [DEPTH];
++  logic [DEPTH-1:0][26:0] storage_q;
+ 
+   // core side
+   logic       clear_request_q;
+@@ -130,10 +131,25 @@
  
    assign write_count = write_count_q;
  
@@ -93,10 +100,9 @@ index 59f27f6..0e0d52e 100644
    end
  
 diff --git a/rtl/dqb_ingress.sv b/rtl/dqb_ingress.sv
-index d7f94bc..b8d9553 100644
 --- a/rtl/dqb_ingress.sv
 +++ b/rtl/dqb_ingress.sv
-@@ -7,6 +7,7 @@ module dqb_ingress (
+@@ -7,6 +7,7 @@
    input  logic         clk,
    input  logic         rst_n,
    input  logic         port_rst_n,
@@ -104,7 +110,7 @@ index d7f94bc..b8d9553 100644
  
    input  logic         in_tvalid,
    output logic         in_tready,
-@@ -92,11 +93,24 @@ module dqb_ingress (
+@@ -92,11 +93,24 @@
    // reset, so no transfer completes while in_tready_q is still to be cleared.
    assign in_tready = in_tready_q && port_rst_n;
  
@@ -135,10 +141,9 @@ index d7f94bc..b8d9553 100644
    end
  
 diff --git a/rtl/dqb_migrate.sv b/rtl/dqb_migrate.sv
-index cf10752..631540a 100644
 --- a/rtl/dqb_migrate.sv
 +++ b/rtl/dqb_migrate.sv
-@@ -9,6 +9,7 @@ module dqb_migrate #(
+@@ -9,6 +9,7 @@
  ) (
    input  logic              clk,
    input  logic              rst_n,
@@ -146,7 +151,7 @@ index cf10752..631540a 100644
  
    input  logic              init_active,
    input  logic [7:0]        init_row,
-@@ -120,6 +121,7 @@ module dqb_migrate #(
+@@ -120,6 +121,7 @@
    logic [1:0]       start_old_channel_q;
    logic [1:0]       start_new_channel_q;
    logic [14:0]      start_time_q;
@@ -154,7 +159,7 @@ index cf10752..631540a 100644
  
    logic [2:0]       event_last_q;
    logic [2:0]       event_slot;
-@@ -188,13 +190,18 @@ module dqb_migrate #(
+@@ -188,13 +190,18 @@
      end
    end
  
@@ -180,7 +185,7 @@ index cf10752..631540a 100644
    end
  
    assign start = start_q;
-@@ -423,30 +430,55 @@ module dqb_migrate #(
+@@ -423,30 +430,55 @@
        end
      end
  
@@ -189,6 +194,11 @@ index cf10752..631540a 100644
 -        onu_q[slot]         <= start_onu_q;
 -        old_channel_q[slot] <= start_old_channel_q;
 -        new_channel_q[slot] <= start_new_channel_q;
+-      end
+-
+-      if (done_match[slot]) begin
+-        depth_q[slot]    <= done_depth_q;
+-        boundary_q[slot] <= done_boundary_q;
 -      end
 +    // These registers have no reset, so their gates open only on a load.
 +    logic request_clk;
@@ -208,11 +218,7 @@ index cf10752..631540a 100644
 +      old_channel_q[slot] <= start_old_channel_q;
 +      new_channel_q[slot] <= start_new_channel_q;
 +    end
- 
--      if (done_match[slot]) begin
--        depth_q[slot]    <= done_depth_q;
--        boundary_q[slot] <= done_boundary_q;
--      end
++
 +    dqb_clock_gate u_gate_report (
 +      .clk         (clk),
 +      .enable      (done_match[slot]),
@@ -253,7 +259,7 @@ index cf10752..631540a 100644
        end
      end
  
-@@ -492,11 +524,29 @@ module dqb_migrate #(
+@@ -492,11 +524,29 @@
      stop_value_q <= stop_value;
    end
  
@@ -289,10 +295,9 @@ index cf10752..631540a 100644
    end
  
 diff --git a/rtl/dqb_prefetch.sv b/rtl/dqb_prefetch.sv
-index 8d94e84..9cf1e8e 100644
 --- a/rtl/dqb_prefetch.sv
 +++ b/rtl/dqb_prefetch.sv
-@@ -9,6 +9,7 @@ module dqb_prefetch #(
+@@ -9,6 +9,7 @@
    input  logic                  rst_n,
    // port reset, read only by the assertions
    input  logic                  check_reset_n,
@@ -300,7 +305,7 @@ index 8d94e84..9cf1e8e 100644
  
    input  logic                  reserve,
    output logic                  room,
-@@ -100,12 +101,44 @@ module dqb_prefetch #(
+@@ -100,12 +101,44 @@
      end
    end
  
@@ -352,10 +357,9 @@ index 8d94e84..9cf1e8e 100644
    end
  
 diff --git a/rtl/dqb_queue_pipe.sv b/rtl/dqb_queue_pipe.sv
-index 0d73034..7fef175 100644
 --- a/rtl/dqb_queue_pipe.sv
 +++ b/rtl/dqb_queue_pipe.sv
-@@ -10,6 +10,7 @@ module dqb_queue_pipe (
+@@ -10,6 +10,7 @@
    input  logic              rst_n,
    // port reset, read only by the assertions
    input  logic              check_reset_n,
@@ -363,7 +367,7 @@ index 0d73034..7fef175 100644
  
    input  logic              init_active,
    input  logic [7:0]        init_row,
-@@ -351,19 +352,34 @@ module dqb_queue_pipe (
+@@ -351,19 +352,34 @@
      written_entry_q <= t2_entry_next;
    end
  
@@ -412,7 +416,6 @@ index 0d73034..7fef175 100644
      end
    end
 diff --git a/rtl/dqb_regs.sv b/rtl/dqb_regs.sv
-index 9d0b5b1..fa3affd 100644
 --- a/rtl/dqb_regs.sv
 +++ b/rtl/dqb_regs.sv
 @@ -5,6 +5,7 @@
@@ -423,7 +426,7 @@ index 9d0b5b1..fa3affd 100644
  
    input  logic             init_done,
  
-@@ -87,6 +88,15 @@ module dqb_regs (
+@@ -87,6 +88,15 @@
    logic [3:0]        error_set;
    logic [3:0]        error_clear;
    logic [31:0]       register_value;
@@ -439,7 +442,7 @@ index 9d0b5b1..fa3affd 100644
  
    // The access is taken into core registers first, so that the held words of
    // the register port reach no further than one register.
-@@ -135,77 +145,149 @@ module dqb_regs (
+@@ -135,77 +145,149 @@
      end
    end
  
