@@ -23,7 +23,7 @@ REL13_FLOW = $(MAKE) --no-print-directory BUILD_DIR=$(REL13_DIR) RTL_FILES="$(RE
              CTS_INPUT_DB=$(REL13_DIR)/place_spares.odb FINAL_INPUT_DB=$(REL13_DIR)/leakage.odb \
              PIN_SOURCE_DEF=$(REL13_PINS)
 
-.PHONY: rel13-source rel13-synth rel13-place rel13-gds rel13-pin-table rel13-pin-check rel13-clock-report rel13-clock-report-bad \
+.PHONY: rel13-source rel13-synth rel13-place rel13-gds rel13-pin-table rel13-pin-check rel13-pictures rel13-clock-report rel13-clock-report-bad \
         rel13-checks rel13-handoff rel13-signoff-timing
 
 # Sources of release 1.3: a copy with the three patches applied in order
@@ -88,3 +88,19 @@ rel13-signoff-timing:
 	$(REL13_FLOW) handoff-signoff-timing SIGNOFF_OUT=$(REL13_SIGNOFF_OUT)
 
 handoff: rel13-handoff
+
+# Pictures of the 1.3 layout at release 1.0's scale, and one with every
+# register behind a clock gate marked and a ring on each gate
+REL13_PICTURES := $(REL13_REPORTS)/pictures
+
+rel13-pictures: rel13-clock-report
+	awk -F'\t' '$$6 == "gated" { sub(/\/CLK$$/, "", $$5); print $$5 }' \
+	  $(REL13_REPORTS)/final/clock_sinks_func_SS.tsv > $(REL13_DIR)/gated_registers.txt
+	awk '/^COMPONENTS/,/^END COMPONENTS/' $(REL13_DIR)/final.def \
+	  | awk '$$1 == "-" && $$3 ~ /^ICG/ && $$2 !~ /^(u_occ_|spare_)/ { print $$2 }' > $(REL13_DIR)/gates.txt
+	cat $(REL13_DIR)/gated_registers.txt $(REL13_DIR)/gates.txt > $(REL13_DIR)/gated_cells.txt
+	$(MAKE) --no-print-directory pictures PICTURE_DEF=$(REL13_DIR)/final.def PICTURE_DIR=$(REL13_PICTURES)
+	$(PYTHON) scripts/layout_pictures.py --def $(REL13_DIR)/final.def --lef $(PICTURE_LEFS) \
+	  --out-dir $(REL13_PICTURES)/gates --width $(PICTURE_WIDTH) --pictures highlight \
+	  --highlight-names $(REL13_DIR)/gated_cells.txt --ring-names $(REL13_DIR)/gates.txt \
+	  --ring-label "clock gates"

@@ -21,6 +21,7 @@ read_stage_parasitics
 # unsized, so that the registers behind the larger groups come late
 if {[info exists ::env(UNSIZED_GATES)]} {
   foreach inst [scan_enabled_gates] {
+    $inst setDoNotTouch 0
     $inst swapMaster [[ord::get_db] findMaster ICGx1_ASAP7_75t_R]
   }
 }
