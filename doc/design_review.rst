@@ -9,13 +9,16 @@ plans, and the design's own hazards. Rows 1 to 10 are its findings. A
 second review of the plan added rows 11 to 15, and the migration model
 found the four holes in the contract of rows 16 to 19. Rows 20 to 22 are
 the risks of the XOFF hysteresis that release 1.1 adds, and rows 23 to 27
-those of XOFF_FORCE and the spare cells in release 1.2. Every fix below is part of the
+those of XOFF_FORCE and the spare cells in release 1.2. A review of the
+release 1.3 plan, clock gating for power, gave rows 28 to 32, and its
+implementation the risks of rows 33 to 36. Every fix below is part of the
 specification. The last column names the testbench run (by its ``test=``
 plusarg), the Murphi models (``make model``), a project check (its
 ``make`` target) or the run record (``runs/``) that covers the case, and
 says "not yet covered" where none does. ``make rel12-bench-bad`` builds
-bad copies of the release 1.2 register block, and the names after it are
-the copies whose faults the rows' runs must catch. The results of the
+bad copies of the release 1.2 register block, and ``make rel13-bench-bad``
+bad copies of the release 1.3 power patch; the names after them are the
+copies whose faults the rows' runs must catch. The results of the
 bench runs, the models and the layout are listed in *Cotinga-DQB
 specification*, section Verification.
 
@@ -366,6 +369,103 @@ specification*, section Verification.
        layout by ``make spare-frozen-table``. No ``layers`` entry is
        given, because the router moved other nets' wires on every layer
      - run 18 (frozen 7 of 7, 144 exceptions), ``make spare-frozen-check``
+
+   * - 28
+     - Release 1.3: the clock scripts walk the tree through buffers and
+       inverters only, so a gate's clock pin counts as a register. A FIFO
+       entry of 27 registers behind an ICGx1 has its gate pin at about
+       268 ps and its registers at 370 to 420 ps, and the report passes.
+       The macro clock buffers would hang on the nearest leaf, which can
+       be a buffer that feeds only gates
+     - high
+     - The sink walk, the tree-cell list, the leaf list, the shift-feed
+       padding and the macro clock buffers pass through a gate's clock
+       pin to its registers, count gates as tree cells, and take as
+       leaves only buffers that drive registers or macros
+     - run 22 (clock report per domain, mode and corner, registers behind
+       gates listed apart), ``make rel13-clock-report-bad`` (the gates
+       back on the RTL's ICGx1: 7,623 registers behind gates, the
+       report fails)
+   * - 29
+     - Release 1.3: the RTL's ICGx1 is on the don't-use list and cannot be
+       sized. On 27 registers it takes 102 ps at SS with a 112 ps clock-pin
+       slew at TT, which breaks 350 ps, 80 ps of skew and the 60 ps slew
+       limit
+     - high
+     - The tree stage regroups each enable's registers by place (at most
+       24 within 40 um), sizes each gate from ICGx2 to ICGx5 in LVT for its
+       load and up again for 35 ps of slew at SS, and the builder
+       balances through the gates. The trunk of clk_core goes to SLVT to
+       win back the gate's stage
+     - run 22 (clocks check, gate sizes and group sizes, insertion and
+       skew per mode)
+   * - 30
+     - Release 1.3: an enable computed a cycle ahead adds a register that
+       1.2 lacks; equivalence from matching states takes it as free, and
+       fails
+     - medium
+     - Every enable is the register's own 1.2 load condition, with the
+       reset only where the registers have a reset value; no register is
+       added
+     - run 22 (equiv against 1.2's resynthesized netlist, rtl against the
+       1.3 RTL)
+   * - 31
+     - Release 1.3: the counters load on their count strobes and
+       ``in_xoff_q``, ``error_q`` and the access flops in every cycle.
+       Gated on the register address decode, the counters and XOFF freeze.
+       The staging register is 512 flops, not 300
+     - medium
+     - Counters are gated on their own strobes, and registers that load
+       every cycle stay ungated; the group table is corrected
+     - test=regs, test=review, ``make rel13-bench-bad``
+       (enqueue_count_on_write, dequeue_count_on_write,
+       threshold_channel_zero)
+   * - 32
+     - Release 1.3: with the reset ORed into every enable, each FIFO entry
+       loads the cleared beat register at every core reset edge while the
+       tx side still reads entries, so beats reach the framer twice or as
+       zeros
+     - medium
+     - The reset term goes only into gates whose registers have a reset
+       value. FIFO storage, prefetch and staging gates open on their load
+       alone
+     - test=resets_core, ``make rel13-bench-bad`` (fifo_entry_in_reset,
+       flags_without_reset, held_limit_without_reset, stop_without_reset)
+   * - 33
+     - Release 1.3: a gate whose test enable is tied off keeps its
+       registers still in shift, which breaks their chain
+     - medium
+     - Every gate's test enable is the ``scan_en`` pin
+     - scan shift of all 16 chains on the final netlist (run 22), ``make
+       rel13-bench-bad`` (force_gate_no_test, fifo_gates_no_test, caught by
+       the scan shift of their own netlists)
+   * - 34
+     - Release 1.3: the timer passes no clock through a gate whose test
+       enable is held at 1, so in shift the layout flow's own timing
+       would leave every gated register untimed and unrepaired
+     - medium
+     - The flow's shift sessions hold the gates' test enables at 0, which
+       leaves the gates' clock arcs as they are. Sign-off times shift from
+       the mode's own constraints
+     - run 22 (sign-off slack in shift at SS and FF)
+   * - 35
+     - Release 1.3: a stop flag of the migration whose gate lost its
+       reset term passes every bench run but the one from a random start
+       state; no run checks that a core reset clears a stop flag set
+       before it
+     - low
+     - None in the design. The bench is held unchanged for release 1.3,
+       so the gap stays
+     - test=resets_core +seed=1 only (``make rel13-bench-bad``,
+       stop_without_reset); not covered by a directed case
+   * - 36
+     - Release 1.3: a scan lockup latch behind a gate stands where its
+       chain changes domain, far from the gate's registers, and a gate of
+       its own there came out 300 ps late
+     - low
+     - The layout moves lockup latches from a gate to the gate's input;
+       they are clocked only in shift, where every gate is open
+     - run 22 (clock report), scan shift on the final netlist
 
 The review of the budgets found no fault in the boundary budgets (ingress
 343 ps, egress 920 ps), the SRAM read paths at SS, hold at FF, the grid's

@@ -138,6 +138,39 @@ GDS and SPEF are new, in ``build/cotinga_dqb_1_2/handoff``
 (``make rel12-handoff``).
 
 
+Release 1.3
+===========
+
+Release 1.3 is a new layout of release 1.2's design that takes 1.2's place
+in the chip. Its function, registers, ID (0x0DB0_0102), ports, pins, pin
+order, outline, macro places and clocks are 1.2's, so neither the chip's
+floorplan nor its software changes. Its sign-off keeps 1.2's ports, pin
+shapes, pin order and outline, and proves the layout equal to 1.2's
+resynthesized netlist, register by register.
+
+The change is clock gates on the register groups that load in few cycles:
+603 gates stop the clock of 7,623 of the block's 9,947 flops when
+their group does not load. On the workload at SS the standard cells take
+7.11 mW against 1.2's 15.05 mW, and the block 55.85 mW against
+63.79 mW, of which the macros' estimate is unchanged at 48.73 mW. Leakage
+is 1.441 mW against 1.4755 mW (run 22).
+
+A chip's test program sees the gates as follows. Every gate's test enable
+is the ``scan_en`` pin, so in shift every gate is open and the chains are
+those of any scan design: 16 chains of 621 to 622 flops. In capture
+(``scan_en`` low) each gate follows its functional enable, so a gated
+register captures only where its enable is true in that pattern, as it
+would in operation. A test generator must therefore model the gates (the
+kit's ICG cells) and their enable logic, which the hand-off netlist holds.
+The spare cells of release 1.3 are its own, placed by the same rules as
+1.2's; their map is a hand-off view (``spare_map.csv``).
+
+Timing views, netlist, GDS, SPEF and the spare map of release 1.3 are in
+``build/cotinga_dqb_1_3/handoff`` (``make rel13-handoff``). Clock insertion
+at the port registers and the budgets of the sections below are 1.2's
+unless a table names run 22.
+
+
 Clocks
 ======
 
@@ -346,11 +379,17 @@ Test
 =======  =============  ===========  ===============================================================
 Mode     ``scan_mode``  ``scan_en``  Clocks
 =======  =============  ===========  ===============================================================
-func     0              any          PLL clocks and clk_cfg
+func     0              0            PLL clocks and clk_cfg
 shift    1              1            ``scan_clk`` in every domain
 capture  1              0            two PLL pulses in the domain that ``scan_domain`` selects, and
                                      the cfg domain on ``scan_clk``
 =======  =============  ===========  ===============================================================
+
+The chip must tie ``scan_en`` low in functional mode. The scan enable of
+every scan flop is the ``scan_en`` pin itself, with no gating by
+``scan_mode``, so a high ``scan_en`` makes every flop load from its chain
+instead of its logic. In release 1.3 the same pin is also the test enable
+of every clock gate.
 
 Each fast domain has its own clock controller. In capture it passes the
 fall of ``scan_en`` through a two-flop synchronizer on its PLL clock and

@@ -1026,6 +1026,117 @@ its natural insertion is about 200 ps. The missing delay is a buffer chain
 right after the controller, common to all modes. Tree buffers are LVT, and
 clock nets route on M4 to M7. The cfg tree has no insertion target.
 
+Clock gates (release 1.3)
+-------------------------
+
+Release 1.3 keeps 1.2's function and clocks, and stops the clock of the
+register groups that load in few cycles. A group's registers load on a
+gated clock with no hold multiplexer in front of them. Each gate is the
+clock-gate wrapper ``dqb_clock_gate`` (ICGx1 in the RTL), and its test
+enable is the ``scan_en`` pin, so every gate is open in shift and follows
+its functional enable in capture.
+
+Each enable is the group's own 1.2 load condition. Groups whose registers
+have a reset value also open while the core reset is asserted, since that
+reset acts through the clock. Groups without one open only on their load.
+In particular the FIFO entries must never be written during a core reset,
+because the tx side reads them until it sees the clear request. No enable
+is computed a cycle early, so every register of 1.3 has the same next state
+as in 1.2.
+
+.. list-table:: Gated groups
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Group
+     - Registers
+     - Gates
+     - Enable
+   * - Prefetch cell registers, per channel and slot
+     - 3,240
+     - 283
+     - ``cell_valid`` and the slot's write pointer
+   * - Egress FIFO storage, per entry
+     - 1,728
+     - 128
+     - ``write_valid`` and the entry's write count
+   * - Per-ONU scheduler flags, per range of 8 ONUs
+     - 1,280
+     - 64
+     - a T2 update in the range, or reset
+   * - Ingress write-data staging
+     - 512
+     - 43
+     - ``accept``
+   * - Migration request, slot request, report and tick registers
+     - 347
+     - 56
+     - ``request_valid``, the slot's start, its report match, its tick step
+   * - Migration stop flags, per range of 32 ONUs
+     - 256
+     - 16
+     - a stop write in the range, or reset
+   * - Enqueue and dequeue counters
+     - 165
+     - 10
+     - their own count strobes, or reset
+   * - Register fields
+     - 95
+     - 9
+     - the field's write decode, or reset
+
+The RTL splits a wide register behind several gates of one enable by bit
+range, 32 registers to a gate at most. The placer spreads those bits, so
+the layout regroups the registers of each enable by place, at most 24
+registers within 40 um to a gate, and copies gates as needed. The counts
+above are the layout's (run 22). The gates are ICGx2 to ICGx5 in LVT, sized
+for their load and then for a slew of at most 35 ps at SS at their
+registers. The double-width ICG sizes are not used, because the router
+closes a ring through their split clock pin.
+
+Ungated are the ingress and egress port registers, whose enables would come
+from a port inside its budget, the reset and crossing synchronizers, the
+clock controllers' own flops, the registers that load in nearly every cycle
+(``in_xoff_q``, ``error_q``, the register access flops, the table pipeline,
+the scheduler search stage, the allocator and the FIFO pointers), the
+scan lockup latches and the ten macros.
+
+The tree builder passes through the gates and balances the gated registers
+against the rest, so each gate takes the place of a leaf buffer. The gate
+stage is slower than a leaf buffer, and the builder delays the whole domain
+to match it. To win that back, the clk_core buffers above the leaves are
+SLVT in release 1.3. The 350 ps budget then splits as follows for a
+register behind a gate, on the routed layout at SS (run 22).
+
+.. list-table:: clk_core behind a gate, ps at SS, func
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Segment
+     - Delay
+   * - Pin, controller gate and mux
+     - 68
+   * - Trunk, four SLVT levels
+     - 148
+   * - Buffer above the gates
+     - 33
+   * - Gate and its net
+     - 40
+   * - Balance and derate
+     - 61
+   * - Total
+     - 350
+
+The enable of a gate must be stable while the clock is high, which the
+latch in the gate ensures, and it must arrive before the rising edge at the
+gate, which sits one stage earlier than its registers. An enable path thus
+has the period less the gate's lead of about 40 ps, its setup and the
+uncertainty. The sign-off command checks this gating setup and hold in every
+mode at SS and FF. In shift, ``scan_en`` holds every gate open; the
+timer's case analysis then passes no clock through a gate, so the layout
+flow's own sessions hold the gates' test enables at 0 in shift to time the
+registers behind them, and sign-off times them from the shift constraints.
+
 
 Resets
 ======

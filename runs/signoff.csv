@@ -14,6 +14,22 @@ cotinga_dqb,setup_slack_ns,0.039269
 cotinga_dqb,synth_cells,45727
 cotinga_dqb,timed_endpoints,73969
 cotinga_dqb,wire_length_um,624684
+cotinga_dqb_1_3,bench_ingress_latency_cycles,11
+cotinga_dqb_1_3,bench_line_rate_pct,100
+cotinga_dqb_1_3,cell_area_um2,7212.59
+cotinga_dqb_1_3,core_area_um2,38881.2
+cotinga_dqb_1_3,die_area_um2,40604.7
+cotinga_dqb_1_3,excepted_endpoints,22436
+cotinga_dqb_1_3,exceptions,29
+cotinga_dqb_1_3,hold_slack_ns,0.008884
+cotinga_dqb_1_3,max_delays_ns,6.0717
+cotinga_dqb_1_3,period_ns,1.0717
+cotinga_dqb_1_3,power_mw,55.8479
+cotinga_dqb_1_3,setup_slack_ns,0.032982
+cotinga_dqb_1_3,standard_cell_power_mw,7.11481
+cotinga_dqb_1_3,synth_cells,45727
+cotinga_dqb_1_3,timed_endpoints,76378
+cotinga_dqb_1_3,wire_length_um,578447
 cotinga_dqb_spares,bench_ingress_latency_cycles,11
 cotinga_dqb_spares,bench_line_rate_pct,100
 cotinga_dqb_spares,cell_area_um2,8022.05
