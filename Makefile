@@ -181,7 +181,7 @@ endif
 
 # Whole sign-off of release 1.3: its layout to GDS with the hand-off views,
 # release 1.2's final layout and resynthesized netlist that its [frozen] and
-# equiv checks read, the project's own checks of the targets that the
+# equiv checks read (built in order: each 1.2 stage reads the one before), the project's own checks of the targets that the
 # command does not measure, the sign-off command, and last the timing
 # reports on the sign-off run's parasitics. signoff-1.2, signoff-1.1 and
 # signoff-1.0 repeat the earlier releases' own.
@@ -191,8 +191,8 @@ SIGNOFF_JOBS  ?= 4
 # the release bars
 SIGNOFF_FLAGS ?=
 
-signoff: rel12-gds rel12-synth rel13-pin-check rel13-gds rel13-handoff rel13-clock-report \
-         rel13-checks occ-pulse
+signoff: gds eco-gds spare-gds rel12-gds rel12-synth rel13-pin-check rel13-gds rel13-handoff \
+         rel13-clock-report rel13-checks occ-pulse
 	signoff run $(REL13_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REL13_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory rel13-signoff-timing REL13_SIGNOFF_OUT=$(REL13_SIGNOFF_OUT)
 

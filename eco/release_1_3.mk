@@ -23,7 +23,7 @@ REL13_FLOW = $(MAKE) --no-print-directory BUILD_DIR=$(REL13_DIR) RTL_FILES="$(RE
              CTS_INPUT_DB=$(REL13_DIR)/place_spares.odb FINAL_INPUT_DB=$(REL13_DIR)/leakage.odb \
              PIN_SOURCE_DEF=$(REL13_PINS)
 
-.PHONY: rel13-source rel13-synth rel13-place rel13-gds rel13-pin-table rel13-pin-check rel13-pictures rel13-clock-report rel13-clock-report-bad \
+.PHONY: rel13-source rel13-synth rel13-place rel13-gds rel13-pin-table rel13-pin-check rel13-pictures rel13-gating rel13-clock-report rel13-clock-report-bad \
         rel13-checks rel13-handoff rel13-signoff-timing
 
 # Sources of release 1.3: a copy with the three patches applied in order
@@ -104,3 +104,18 @@ rel13-pictures: rel13-clock-report
 	  --out-dir $(REL13_PICTURES)/gates --width $(PICTURE_WIDTH) --pictures highlight \
 	  --highlight-names $(REL13_DIR)/gated_cells.txt --ring-names $(REL13_DIR)/gates.txt \
 	  --ring-label "clock gates"
+
+# Worst setup and hold at the gates' enables per mode and corner, on the
+# sign-off run's parasitics
+REL13_GATING := $(REL13_REPORTS)/gating
+
+$(REL13_GATING)/gating_%.txt: flow/gating_report.tcl FORCE
+	@test -s $(REL13_SIGNOFF_OUT)/parasitics/$(call corner_of,$*).spef || \
+	  { echo "$(REL13_SIGNOFF_OUT)/parasitics/$(call corner_of,$*).spef is missing: run make signoff first"; exit 1; }
+	@mkdir -p $(@D)
+	STAGE_DB=$(REL13_DIR)/final.odb PARASITICS=$(REL13_SIGNOFF_OUT)/parasitics/$(call corner_of,$*).spef \
+	  REPORT_DIR=$(@D) MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) MODE_SDC=constraints/$(call mode_of,$*).sdc \
+	  $(call run_pnr,flow/gating_report.tcl,$(REL13_DIR)/logs/gating_$*.log)
+
+rel13-gating: $(foreach item,$(MODE_CORNERS),$(REL13_GATING)/gating_$(item).txt)
+	@cat $^ | grep -v '^mode'
