@@ -13,6 +13,11 @@ edge. The traffic manager also gets per-channel XOFF levels and pause and
 resume events for ONUs that are being retuned. Software reaches the
 registers through a request/acknowledge port on the south edge.
 
+This document describes release 1.2 (ID 0x0DB0_0102), and release 1.3 in
+the same words: 1.3 changes only the layout and adds clock gates inside,
+so its ports, registers, reset values and every cycle seen at the ports
+are 1.2's.
+
 
 Ports
 =====

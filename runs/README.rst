@@ -181,3 +181,21 @@ slow corner in the modes named, in ps. Area is standard cells and taps.
      - not rerouted globally
      - 0
      - 8,022
+   * - 21 power plan
+     - measurements of 1.2's sign-off run: power by unit and of the clock
+       network, load duty per group, hold buffers by class
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 8,022 (1.2)
+   * - 22 release 1.3 layout
+     - clock gates on 7,623 flops in a new layout with 1.2's pins, SIGNOFF
+       PASS with [frozen] and equiv against 1.2, recorded
+     - +33.0 (SS)
+     - 0
+     - +8.9 (FF)
+     - 1 over the adjusted capacity, with free tracks
+     - 0
+     - 7,213
