@@ -5,9 +5,9 @@ Cotinga-DQB releases
 Every release of Cotinga-DQB so far is still built from this tree. The
 sources of release 1.0 stay in ``rtl/``, ``tb/`` and ``model/`` as they
 were released. Each later change is a patch in ``eco/`` that ``make``
-applies to a copy of those sources, and its layout is an ECO on the layout
-of the release before it, so building a later release never changes an
-earlier one. In run 20 a clean build of release 1.2's commit gave the final
+applies to a copy of those sources. The layouts of releases 1.1 and 1.2
+are ECOs on the layout before them, and release 1.3 is a new layout with
+1.2's pins, so building a later release never changes an earlier one. In run 20 a clean build of release 1.2's commit gave the final
 DEF of every earlier layout with the same SHA-256 sum as the builds before
 it.
 
@@ -19,6 +19,8 @@ Release      ID            Commit           Run       Change
                                                       functional ECO on 1.0's layout
 1.2          0x0DB0_0102   ad8b391          18 to 20  XOFF_FORCE (0x014), spare cells on
                                                       1.1's layout, then a metal-only ECO
+1.3          0x0DB0_0102   915cf15          21 to 23  clock gates for power, a new layout
+                                                      in 1.2's place
 ===========  ============  ===============  ========  ====================================
 
 The run records in ``runs/`` hold the report lines behind each figure
@@ -374,3 +376,19 @@ spare base's run is never recorded from this target). After a sign-off run,
 layout and resynthesized netlist, which 1.3's sign-off compares with.
 
 Neither 1.2 layout is built in CI, which checks release 1.3.
+
+
+Release 1.3
+===========
+
+Release 1.3 is release 1.2's design with clock gates on the register
+groups that load in few cycles, in a new layout that a chip takes in
+1.2's place. Its sources are 1.2's with ``eco/clock_gating.patch`` applied
+after the two released patches, and ``eco/release_1_3.mk`` builds it with
+release 1.0's stages, the pins of 1.2 (``eco/pins_1_2.def``), spare cells
+after placement and leakage recovery after the repair rounds. Run 21
+measured 1.2's power, load duty and hold buffers, run 22 signed 1.3 off
+with ``--record``, and run 23 is the release run at commit 915cf15. The
+README gives its figures against 1.2's, and *Cotinga-DQB specification*,
+section Clock gates (release 1.3), the gating.
+
