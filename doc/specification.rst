@@ -1054,7 +1054,7 @@ as in 1.2.
      - Enable
    * - Prefetch cell registers, per channel and slot
      - 3,240
-     - 283
+     - 280
      - ``cell_valid`` and the slot's write pointer
    * - Egress FIFO storage, per entry
      - 1,728
@@ -1066,11 +1066,11 @@ as in 1.2.
      - a T2 update in the range, or reset
    * - Ingress write-data staging
      - 512
-     - 43
+     - 50
      - ``accept``
    * - Migration request, slot request, report and tick registers
      - 347
-     - 56
+     - 46
      - ``request_valid``, the slot's start, its report match, its tick step
    * - Migration stop flags, per range of 32 ONUs
      - 256
@@ -1086,7 +1086,7 @@ as in 1.2.
      - the field's write decode, or reset
 
 The RTL splits a wide register behind several gates of one enable by bit
-range, 32 registers to a gate at most. The placer spreads those bits, so
+range, up to 40 registers to a gate. The placer spreads those bits, so
 the layout regroups the registers of each enable by place, at most 24
 registers within 40 um to a gate, and copies gates as needed. The counts
 above are the layout's (run 22). The gates are ICGx2 to ICGx5 in LVT, sized
