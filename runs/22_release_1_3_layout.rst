@@ -134,7 +134,7 @@ Leakage                                1.4755 mW           1.4409 mW
 Clock network, clocks alone: tree,     4.108, 0, 8.296 mW  2.302, 0.327,
 gates, register clock pins                                 2.051 mW
 Cells, final (taps, fill aside)        55,936              44,722
-Cells at placement                     50,463 (1.0)        38,821
+Cells at placement                     50,463 (1.0)        38,772
 Cell area                              8,022.1 um2         7,212.6 um2
 Wire length                            624.7 mm            578.4 mm
 Utilization                            54.9%               53%
