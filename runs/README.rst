@@ -199,3 +199,12 @@ slow corner in the modes named, in ps. Area is standard cells and taps.
      - 1 over the adjusted capacity, with free tracks
      - 0
      - 7,213
+   * - 23 release 1.3
+     - every layout to GDS, SIGNOFF PASS with the release bars on 1.3,
+       every hand-off view, clean clone
+     - +33.0 (SS)
+     - 0
+     - +8.9 (FF)
+     - 1 over the adjusted capacity, with free tracks
+     - 0
+     - 7,213
