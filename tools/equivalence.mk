@@ -9,7 +9,9 @@ EQCHECK_THREADS ?= 4
 DESIGN_TOP        ?= cotinga_dqb
 PLACED_NETLIST    ?= $(or $(BUILD_DIR),build/$(DESIGN_TOP))/place.v
 SYNTH_DIR         ?= $(or $(BUILD_DIR),build/$(DESIGN_TOP))/synth
-EQCHECK_RTL       ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# EQUIVALENCE_RTL names the RTL of another release than design.json's
+EQUIVALENCE_RTL   ?=
+EQCHECK_RTL       ?= $(or $(EQUIVALENCE_RTL),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 EQCHECK_PLATFORM  ?= $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 EQCHECK_LIBERTY   ?= $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(EQCHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
                      $(foreach macro,fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64,$(EQCHECK_PLATFORM)/lib/NLDM/$(macro).lib)
