@@ -45,7 +45,7 @@ ci-floorplan:
 
 # The placed netlist against the 1.3 RTL
 ci-equivalence:
-	$(REL13_FLOW) equivalence EQCHECK_RTL="$(REL13_RTL)"
+	$(REL13_FLOW) equivalence EQUIVALENCE_RTL="$(REL13_RTL)"
 
 # Constraints of every mode on the placed design
 ci-early:
