@@ -163,6 +163,8 @@ include eco/spares.mk
 include eco/metal_eco.mk
 include eco/release_1_3.mk
 include eco/gating_bad.mk
+include eco/speed_grade.mk
+-include tb/grade.mk
 include flow/place_spares.mk
 include flow/power_plan.mk
 include flow/pictures.mk
