@@ -720,6 +720,17 @@ ticks when it reaches 23,328 (933.12 x 25), so ticks are 933 or 934 cycles
 apart and exactly 1 us apart on average. The workload run measures the gap
 for a tuning time of 20 us (see Verification).
 
+The tick is the only function that depends on the core clock's frequency.
+In the sources of the faster speed grade (release 1.3's with
+``eco/core_tick.patch``), the top-level parameter
+``CORE_CYCLES_PER_US_X100`` gives the core cycles in 1 us, times 100. The
+prescaler steps by 100/*g* and wraps at ``CORE_CYCLES_PER_US_X100``/*g*,
+where *g* is the greatest common divisor of the two. The default, 93,312,
+gives release 1.3's step of 25 and wrap of 23,328, and at that default the
+design is proved equal to release 1.3 (``make core-tick-proof``). The grade
+runs clk_core at 1,088.64 MHz (918.6 ps) with the parameter at 108,864, so
+the prescaler wraps at 27,216 and ticks are 1,088 or 1,089 cycles apart.
+
 Frame boundaries
 ----------------
 
