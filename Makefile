@@ -167,6 +167,7 @@ include eco/speed_grade.mk
 -include tb/grade.mk
 include flow/place_spares.mk
 include flow/power_plan.mk
+include flow/hold_causes.mk
 include flow/pictures.mk
 include flow/macro_margin.mk
 include formal/formal.mk
