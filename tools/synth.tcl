@@ -22,9 +22,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $design_top \
-  -parameter PREFETCH_DEPTH=$::env(PREFETCH_DEPTH) \
-  {*}$::env(SYNTH_RTL)
+# SYNTH_PARAMETERS holds further NAME=VALUE settings of the top's parameters
+set parameters [list -parameter PREFETCH_DEPTH=$::env(PREFETCH_DEPTH)]
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach setting $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $setting
+  }
+}
+read_rtl -top $design_top {*}$parameters {*}$::env(SYNTH_RTL)
 link_design
 
 # Kit cells of the clock gate, clock mux and reset bypass wrappers
