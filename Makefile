@@ -51,7 +51,7 @@ endef
 # Synthesis
 $(STAMPS)/synth: FORCE
 	@test -f $(FLOW_SDC) || { echo "missing $(FLOW_SDC)"; exit 1; }
-	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_COMMON) tools/flow.mk $(FLOW_SDC) $(CONSTRAINTS),$(PREFETCH_DEPTH) $(SYNTH_EFFORT) $(TOOL_VERSIONS))
+	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_COMMON) tools/flow.mk $(FLOW_SDC) $(CONSTRAINTS),$(PREFETCH_DEPTH) $(SYNTH_EFFORT) $(TOOL_VERSIONS)$(if $(SYNTH_PARAMETERS), $(SYNTH_PARAMETERS)))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	@mkdir -p $(LOGS)
@@ -164,6 +164,7 @@ include eco/metal_eco.mk
 include eco/release_1_3.mk
 include eco/gating_bad.mk
 include eco/speed_grade.mk
+-include eco/grade_measure.mk
 -include tb/grade.mk
 include flow/place_spares.mk
 include flow/power_plan.mk

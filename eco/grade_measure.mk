@@ -1,0 +1,103 @@
+# The speed grade taken through release 1.3's synthesis and flow to
+# placement, with clk_core at the grade's period, and its setup timing by
+# path class beside release 1.3's own placement. Nothing here is released.
+
+GRADE_CORE_PERIOD_PS   := $(shell $(PYTHON) -c 'print(round($(GRADE_CORE_PERIOD_NS) * 1000, 1))')
+GRADE_CONSTRAINTS      := $(GRADE_DIR)/constraints
+GRADE_CONSTRAINT_FILES := $(addprefix $(GRADE_CONSTRAINTS)/,$(notdir $(wildcard constraints/*.sdc constraints/*.tcl)))
+GRADE_TIMING           := $(GRADE_DIR)/timing
+
+.PHONY: grade-constraints grade-constraints-bad grade-synth grade-place grade-timing
+
+# Constraint copies at the grade's core period
+$(GRADE_CONSTRAINTS)/substitutions.txt: scripts/grade_constraints.py $(wildcard constraints/*.sdc constraints/*.tcl)
+	rm -rf $(GRADE_CONSTRAINTS)
+	$(PYTHON) scripts/grade_constraints.py --source constraints --out $(GRADE_CONSTRAINTS) \
+	  --period $(GRADE_CORE_PERIOD_PS)
+
+grade-constraints: $(GRADE_CONSTRAINTS)/substitutions.txt
+
+# Two bad sources: a crossing bound of one core period left out, and a use
+# of the period that no rule knows. The script must refuse both.
+GRADE_BAD_DIR := $(GRADE_DIR)/constraints_bad
+
+grade-constraints-bad:
+	rm -rf $(GRADE_BAD_DIR)
+	mkdir -p $(GRADE_BAD_DIR)/missing $(GRADE_BAD_DIR)/unknown
+	cp constraints/*.sdc constraints/*.tcl $(GRADE_BAD_DIR)/missing/
+	cp constraints/*.sdc constraints/*.tcl $(GRADE_BAD_DIR)/unknown/
+	sed -i '/-from \[get_clocks clk_tx\] -to \[get_clocks clk_core\]/d' $(GRADE_BAD_DIR)/missing/fast_crossings.tcl
+	echo 'set_input_delay 1071.7 -clock clk_core [get_ports scan_en]' >> $(GRADE_BAD_DIR)/unknown/func.sdc
+	! $(PYTHON) scripts/grade_constraints.py --source $(GRADE_BAD_DIR)/missing \
+	  --out $(GRADE_BAD_DIR)/out --period $(GRADE_CORE_PERIOD_PS)
+	! $(PYTHON) scripts/grade_constraints.py --source $(GRADE_BAD_DIR)/unknown \
+	  --out $(GRADE_BAD_DIR)/out --period $(GRADE_CORE_PERIOD_PS)
+	test ! -e $(GRADE_BAD_DIR)/out
+
+# The flow's own targets on the grade's sources, build folder and constraints
+GRADE_FLOW = SYNTH_PARAMETERS=CORE_CYCLES_PER_US_X100=$(GRADE_CYCLES_PER_US_X100) \
+             $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL)" \
+             FLOW_SDC=$(GRADE_CONSTRAINTS)/flow.sdc CONSTRAINTS="$(GRADE_CONSTRAINT_FILES)" \
+             PIN_SOURCE_DEF=$(REL13_PINS)
+
+grade-synth: grade-source grade-constraints
+	$(GRADE_FLOW) synth
+
+grade-place: grade-source grade-constraints
+	$(GRADE_FLOW) $(GRADE_DIR)/place.odb $(GRADE_DIR)/reports/summary.txt
+
+# Setup at SS on both placements, each at its own core period, one table of
+# endpoints per mode, then the classes. Release 1.3's placement is read as
+# it stands and never rebuilt here.
+GRADE_BASE_DB ?= $(REL13_DIR)/place.odb
+GRADE_BASE_PERIOD_PS := $(shell sed -n 's/^create_clock -name clk_core -period \([0-9.]*\) .*/\1/p' constraints/func.sdc)
+
+$(GRADE_TIMING)/grade/%.tsv: $(GRADE_DIR)/place.odb $(GRADE_CONSTRAINTS)/substitutions.txt flow/endpoint_slacks.tcl
+	@mkdir -p $(@D)
+	STAGE_DB=$(GRADE_DIR)/place.odb MODE=$* MODE_SDC=$(GRADE_CONSTRAINTS)/$*.sdc ENDPOINT_TABLE=$@.new \
+	  $(call run_pnr,flow/endpoint_slacks.tcl,$(@D)/$*.log)
+	mv $@.new $@
+
+$(GRADE_TIMING)/1.3/%.tsv: $(wildcard $(GRADE_BASE_DB)) constraints/%.sdc flow/endpoint_slacks.tcl
+	@test -f $(GRADE_BASE_DB) || { echo "$(GRADE_BASE_DB) is missing: place release 1.3 first"; exit 1; }
+	@mkdir -p $(@D)
+	STAGE_DB=$(GRADE_BASE_DB) MODE=$* MODE_SDC=constraints/$*.sdc ENDPOINT_TABLE=$@.new \
+	  $(call run_pnr,flow/endpoint_slacks.tcl,$(@D)/$*.log)
+	mv $@.new $@
+
+# Release 1.3's final layout on its sign-off parasitics, to show what each
+# class lost from placement to sign-off
+GRADE_BASE_FINAL_DB    ?= $(REL13_DIR)/final.odb
+GRADE_BASE_PARASITICS  ?= $(REL13_SIGNOFF_OUT)/parasitics/SS.spef
+
+$(GRADE_TIMING)/1.3_final/%.tsv: $(wildcard $(GRADE_BASE_FINAL_DB) $(GRADE_BASE_PARASITICS)) constraints/%.sdc \
+                                 flow/endpoint_slacks.tcl
+	@test -f $(GRADE_BASE_FINAL_DB) || { echo "$(GRADE_BASE_FINAL_DB) is missing: run make rel13-gds first"; exit 1; }
+	@test -s $(GRADE_BASE_PARASITICS) || { echo "$(GRADE_BASE_PARASITICS) is missing: run make signoff first"; exit 1; }
+	@mkdir -p $(@D)
+	STAGE_DB=$(GRADE_BASE_FINAL_DB) PARASITICS=$(GRADE_BASE_PARASITICS) MODE=$* MODE_SDC=constraints/$*.sdc \
+	  ENDPOINT_TABLE=$@.new $(call run_pnr,flow/endpoint_slacks.tcl,$(@D)/$*.log)
+	mv $@.new $@
+
+GRADE_TABLES := $(foreach stage,grade 1.3 1.3_final,$(foreach mode,$(MODES),$(GRADE_TIMING)/$(stage)/$(mode).tsv))
+
+$(GRADE_TIMING)/grade_timing.tsv: $(GRADE_TABLES) scripts/grade_timing_table.py
+	$(PYTHON) scripts/grade_timing_table.py --base $(GRADE_TIMING)/1.3 --grade $(GRADE_TIMING)/grade \
+	  --base-final $(GRADE_TIMING)/1.3_final \
+	  --base-period $(GRADE_BASE_PERIOD_PS) --grade-period $(GRADE_CORE_PERIOD_PS) \
+	  --tsv $@ --summary $(GRADE_TIMING)/grade_timing.txt
+
+grade-timing: grade-place
+	$(MAKE) --no-print-directory $(GRADE_TIMING)/grade_timing.tsv
+
+# The grade's placed netlist against the grade's RTL at the grade's tick
+# rate. Against the same RTL at its default rate the run gives no answer
+# within its budget (the first differing tick comes some 930 cycles after
+# reset), so no bad target rests on it.
+GRADE_PLACED_EQUIVALENCE = $(GRADE_FLOW) equivalence PLACED_NETLIST=$(GRADE_DIR)/place.v EQUIVALENCE_RTL="$(GRADE_RTL)"
+
+.PHONY: grade-equivalence
+
+grade-equivalence: grade-place
+	$(GRADE_PLACED_EQUIVALENCE) EQCHECK_DIR=$(notdir $(GRADE_DIR))/eqcheck \
+	  EQCHECK_PARAMS=CORE_CYCLES_PER_US_X100=$(GRADE_CYCLES_PER_US_X100)
