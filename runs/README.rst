@@ -208,3 +208,12 @@ slow corner in the modes named, in ps. Area is standard cells and taps.
      - 1 over the adjusted capacity, with free tracks
      - 0
      - 7,213
+   * - 24 speed grade measure
+     - 1.3's sources with the tick at 1,088.64 and clk_core at 918.6 ps,
+       placement; hold-buffer causes of 1.3's final layout
+     - -87.5 (func, capture)
+     - -518.8 (func)
+     - not timed
+     - not run
+     - not run
+     - 6,792 (placement)
