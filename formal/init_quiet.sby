@@ -11,7 +11,7 @@ mode prove
 abc pdr
 
 [script]
-read_slang --ignore-assertions --keep-hierarchy --top cotinga_dqb --blackboxed-module fakeram7_256x256 --blackboxed-module fakeram7_256x32 --blackboxed-module fakeregfile_128x64 --blackboxed-module ICGx1_ASAP7_75t_R --blackboxed-module AO22x2_ASAP7_75t_R --blackboxed-module INVx2_ASAP7_75t_R fakeram7_256x256.sv fakeram7_256x32.sv fakeregfile_128x64.sv kit_cells.sv dqb_sync.sv dqb_reset_sync.sv dqb_clock_gate.sv dqb_clock_mux.sv dqb_occ.sv dqb_gray_counter.sv dqb_sram_cell.sv dqb_sram_link.sv dqb_sram_table.sv dqb_ingress.sv dqb_alloc.sv dqb_queue_pipe.sv dqb_sched.sv dqb_arbiter.sv dqb_xbar.sv dqb_prefetch.sv dqb_egress_fifo.sv dqb_egress.sv dqb_migrate.sv dqb_cfg_port.sv dqb_regs.sv cotinga_dqb.sv
+read_slang --ignore-assertions --keep-hierarchy --top cotinga_dqb --blackboxed-module fakeram7_256x256 --blackboxed-module fakeram7_256x32 --blackboxed-module fakeregfile_128x64 --blackboxed-module AO22x2_ASAP7_75t_R --blackboxed-module INVx2_ASAP7_75t_R fakeram7_256x256.sv fakeram7_256x32.sv fakeregfile_128x64.sv kit_cells.sv dqb_sync.sv dqb_reset_sync.sv dqb_clock_gate.sv dqb_clock_mux.sv dqb_occ.sv dqb_gray_counter.sv dqb_sram_cell.sv dqb_sram_link.sv dqb_sram_table.sv dqb_ingress.sv dqb_alloc.sv dqb_queue_pipe.sv dqb_sched.sv dqb_arbiter.sv dqb_xbar.sv dqb_prefetch.sv dqb_egress_fifo.sv dqb_egress.sv dqb_migrate.sv dqb_cfg_port.sv dqb_regs.sv cotinga_dqb.sv
 expose cotinga_dqb/core_clk cotinga_dqb/core_rst_n cotinga_dqb/init_active cotinga_dqb/table_read_enable
 read_verilog -sv -formal dqb_init_quiet.sv
 hierarchy -top dqb_init_quiet
@@ -24,37 +24,43 @@ select -assert-count 7 dqb_cfg_port$*/w:cfg_request_q dqb_cfg_port$*/w:cfg_ack_q
 cutpoint dqb_cfg_port$*/w:cfg_request_q dqb_cfg_port$*/w:cfg_ack_q dqb_cfg_port$*/w:held_write_q dqb_cfg_port$*/w:held_address_q dqb_cfg_port$*/w:held_write_data_q dqb_cfg_port$*/w:cfg_read_data_q dqb_cfg_port$*/w:core_ack_sync
 flatten
 cutpoint -blackbox
-# the core flops step on the solver's clock, and the kit cells and macros are free
+opt_clean
+# registers behind a clock gate load on the core clock with the gate's enable
+formalff -declockgate
+select -assert-none t:$*dff* w:core_clk %co:+[CLK] %d
+# the core flops step on the solver's clock, and the other kit cells and macros are free
 formalff -clk2ff
+# and the cut core clock is low between edges, as sby takes every clock it replaces
+formalff -assume
 setattr -unset replaced_by_gclk w:*
 prep -top dqb_init_quiet
 
 [files]
-macros/fakeram7_256x256.sv
-macros/fakeram7_256x32.sv
-macros/fakeregfile_128x64.sv
-tb/kit_cells.sv
-rtl/dqb_sync.sv
-rtl/dqb_reset_sync.sv
-rtl/dqb_clock_gate.sv
-rtl/dqb_clock_mux.sv
-rtl/dqb_occ.sv
-rtl/dqb_gray_counter.sv
-rtl/dqb_sram_cell.sv
-rtl/dqb_sram_link.sv
-rtl/dqb_sram_table.sv
-rtl/dqb_ingress.sv
-rtl/dqb_alloc.sv
-rtl/dqb_queue_pipe.sv
-rtl/dqb_sched.sv
-rtl/dqb_arbiter.sv
-rtl/dqb_xbar.sv
-rtl/dqb_prefetch.sv
-rtl/dqb_egress_fifo.sv
-rtl/dqb_egress.sv
-rtl/dqb_migrate.sv
-proof: rtl/dqb_cfg_port.sv
+${FORMAL_SRC}/macros/fakeram7_256x256.sv
+${FORMAL_SRC}/macros/fakeram7_256x32.sv
+${FORMAL_SRC}/macros/fakeregfile_128x64.sv
+${FORMAL_SRC}/tb/kit_cells.sv
+${FORMAL_SRC}/rtl/dqb_sync.sv
+${FORMAL_SRC}/rtl/dqb_reset_sync.sv
+${FORMAL_SRC}/rtl/dqb_clock_gate.sv
+${FORMAL_SRC}/rtl/dqb_clock_mux.sv
+${FORMAL_SRC}/rtl/dqb_occ.sv
+${FORMAL_SRC}/rtl/dqb_gray_counter.sv
+${FORMAL_SRC}/rtl/dqb_sram_cell.sv
+${FORMAL_SRC}/rtl/dqb_sram_link.sv
+${FORMAL_SRC}/rtl/dqb_sram_table.sv
+${FORMAL_SRC}/rtl/dqb_ingress.sv
+${FORMAL_SRC}/rtl/dqb_alloc.sv
+${FORMAL_SRC}/rtl/dqb_queue_pipe.sv
+${FORMAL_SRC}/rtl/dqb_sched.sv
+${FORMAL_SRC}/rtl/dqb_arbiter.sv
+${FORMAL_SRC}/rtl/dqb_xbar.sv
+${FORMAL_SRC}/rtl/dqb_prefetch.sv
+${FORMAL_SRC}/rtl/dqb_egress_fifo.sv
+${FORMAL_SRC}/rtl/dqb_egress.sv
+${FORMAL_SRC}/rtl/dqb_migrate.sv
+proof: ${FORMAL_SRC}/rtl/dqb_cfg_port.sv
 bad: ${FORMAL_BAD}/dqb_cfg_port.sv
-rtl/dqb_regs.sv
-rtl/cotinga_dqb.sv
+${FORMAL_SRC}/rtl/dqb_regs.sv
+${FORMAL_SRC}/rtl/cotinga_dqb.sv
 formal/dqb_init_quiet.sv

@@ -26,6 +26,6 @@ bad_exception: read_verilog -sv -formal -DBAD_EXCEPTION macro_wclk_miter.sv
 prep -top macro_wclk_miter
 
 [files]
-macros/fakeregfile_128x64.sv
+${FORMAL_SRC}/macros/fakeregfile_128x64.sv
 formal/macro_wclk_pair.sv
 formal/macro_wclk_miter.sv

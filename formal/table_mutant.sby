@@ -14,13 +14,22 @@ bad: depth 12
 smtbmc yices
 
 [script]
-read_slang --ignore-assertions dqb_arbiter.sv dqb_queue_pipe.sv
+read_slang --ignore-assertions kit_cells.sv dqb_clock_gate.sv dqb_arbiter.sv dqb_queue_pipe.sv
 expose dqb_queue_pipe/t1_valid_q dqb_queue_pipe/t1_from_t2_q dqb_queue_pipe/t1_from_written_q dqb_queue_pipe/t2_valid_q dqb_queue_pipe/t2_entry_q dqb_queue_pipe/written_entry_q
 read_verilog -sv -formal dqb_table_miter.sv
+hierarchy -top dqb_table_miter
+proc
+flatten
+opt_clean
+# registers behind a clock gate load on clk with the gate's enable
+formalff -declockgate
+select -assert-none t:$*dff* w:clk %co:+[CLK] %d
 prep -top dqb_table_miter
 
 [files]
-rtl/dqb_arbiter.sv
-proof: rtl/dqb_queue_pipe.sv
+${FORMAL_SRC}/tb/kit_cells.sv
+${FORMAL_SRC}/rtl/dqb_clock_gate.sv
+${FORMAL_SRC}/rtl/dqb_arbiter.sv
+proof: ${FORMAL_SRC}/rtl/dqb_queue_pipe.sv
 bad: ${FORMAL_BAD}/dqb_queue_pipe.sv
 formal/dqb_table_miter.sv
