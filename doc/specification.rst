@@ -1799,3 +1799,20 @@ tasks fail. That the table's write pins come from core-clock flops, how
 the miter's second table matches this result, and the conditions under
 which the rest of the block reads each pipeline output are still taken
 from the RTL by reading.
+
+On release 1.3's sources the same proofs pass (``make rel13-mutant-proof``).
+The clock gates of 1.3 are read through the kit's latch model and each
+gated register is moved onto the free-running clock with the gate's enable
+taken before the edge, which holds as long as the enables meet setup and
+hold at the gates (``make rel13-gating``).
+
+A second survivor was seen in one draw on release 1.3: the channel bit of
+slot 7's ``fifo_cleared`` index inverted in the migration controller. It
+is equivalent. Every egress FIFO clears on the shared core and tx resets
+alone, and ``make fifo-cleared-proof`` shows by PDR on the whole block,
+from any start state and at any ratio of the two clocks, that the four
+channels' ``fifo_cleared`` agree in every cycle once the core reset has
+been held for one core edge, three tx edges and two core edges. The proof
+models each synchronizer as two flops, so in silicon two channels could
+pulse a few cycles apart. The design reads only its own channel's bit, so
+this does not affect it.
