@@ -165,7 +165,7 @@ include eco/release_1_3.mk
 include eco/gating_bad.mk
 include eco/speed_grade.mk
 -include eco/grade_measure.mk
--include tb/grade.mk
+include tb/grade.mk
 include flow/place_spares.mk
 include flow/power_plan.mk
 include flow/hold_causes.mk

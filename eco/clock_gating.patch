@@ -635,3 +635,405 @@ diff --git a/rtl/dqb_regs.sv b/rtl/dqb_regs.sv
        xoff_force_q <= access_data_q[3:0];
      end
    end
+diff --git a/tb/cotinga_dqb_tb.sv b/tb/cotinga_dqb_tb.sv
+--- a/tb/cotinga_dqb_tb.sv
++++ b/tb/cotinga_dqb_tb.sv
+@@ -3825,6 +3825,379 @@
+   endtask
+ 
+   // ------------------------------------------------------------------
++  // stop_reset: stop flags set when a core reset comes
++  //
++  // Each ONU has the first cells of a frame sent and the rest kept back, so
++  // its slot publishes the stop and then waits for a frame boundary that
++  // does not come. A core reset alone must clear the stops with the slots:
++  // after initialization the rest of the frame and new frames leave on the
++  // ONU's reset channel, and the ONU migrates again.
++
++  task automatic test_stop_reset();
++    int onus [4] = '{70, 135, 203, 38};
++    logic [31:0] value;
++
++    power_on();
++    background(20, 8, 10);
++    tm_on = 1'b1;
++    #(1000.0);
++
++    // stops published, one ONU in each of four ranges of 32
++    for (int k = 0; k < 4; k++) begin
++      add_cell(onus[k], 32, 1'b0);
++      add_cell(onus[k], 19, 1'b0);
++    end
++    wait_sent(3000.0);
++    core_cycles(100);
++    for (int k = 0; k < 4; k++) request(onus[k], (onus[k] + 1 + k) % CHANNELS, 1, 0);
++    core_cycles(300);
++    for (int k = 0; k < 4; k++) begin
++      reg_read(REG_ONU + 10'(onus[k]), value);
++      if (value[3] !== 1'b1 || value[2] !== 1'b0) begin
++        fail($sformatf("stop reset: ONU %0d reads %08h before the reset, where it waits mid-frame with its stop", onus[k], value));
++      end
++    end
++    reg_read(REG_STATUS, value);
++    if ($countones(value[15:8]) != 4) fail($sformatf("stop reset: STATUS reads %08h with four slots waiting", value));
++
++    // the core reset alone, mid-traffic
++    background(50, 8, 10);
++    #(500.0);
++    pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
++    wait_ready(3000.0);
++    reg_expect(REG_STATUS, 32'hFF00, 0, "stop reset: STATUS slots after the core reset");
++    reg_expect(REG_ERROR, 32'hFFFF_FFFF, 0, "stop reset: ERROR after the core reset");
++    for (int k = 0; k < 4; k++) begin
++      reg_expect(REG_ONU + 10'(onus[k]), 32'hFFFF, onus[k] % CHANNELS, "stop reset: ONU entry after the core reset");
++    end
++
++    // the rest of each frame, then whole frames, on the reset channels
++    for (int k = 0; k < 4; k++) begin
++      cell_channel_log[onus[k]].delete();
++      add_cell(onus[k], 32, 1'b0);
++      add_cell(onus[k], 7, 1'b1);
++      add_frame(onus[k], 3, 21);
++    end
++    wait_drained(10000.0, "stop reset: cells to ONUs stopped before the core reset");
++    for (int k = 0; k < 4; k++) begin
++      if (cells_on(onus[k], onus[k] % CHANNELS) != 5) begin
++        fail($sformatf("stop reset: ONU %0d sent %0d of its 5 cells on channel %0d after the core reset", onus[k],
++                       cells_on(onus[k], onus[k] % CHANNELS), onus[k] % CHANNELS));
++      end
++    end
++
++    // each ONU migrates again, its held queue whole on the new channel
++    for (int c = 0; c < CHANNELS; c++) stalled[c] = 1'b1;
++    for (int k = 0; k < 4; k++) begin
++      cell_channel_log[onus[k]].delete();
++      /*verilator unroll_disable*/
++      for (int f = 0; f < 6; f++) add_frame(onus[k], 1, 3 + 5 * f);
++    end
++    wait_sent(3000.0);
++    core_cycles(200);
++    for (int k = 0; k < 4; k++) begin
++      int depth;
++      request(onus[k], (onus[k] + 2) % CHANNELS, 1, 0);
++      wait_held(onus[k], 3000.0, depth);
++    end
++    for (int c = 0; c < CHANNELS; c++) stalled[c] = 1'b0;
++    wait_migrations(tuning_ns(3) + 5000.0, "stop reset: migrations after the core reset");
++    quiesce(20000.0, "stop reset: migrations after the core reset");
++    for (int k = 0; k < 4; k++) begin
++      reg_expect(REG_ONU + 10'(onus[k]), 32'hFFFF, (onus[k] + 2) % CHANNELS, "stop reset: ONU entry after its new migration");
++      if (cells_on(onus[k], onus[k] % CHANNELS) + cells_on(onus[k], (onus[k] + 2) % CHANNELS) != 6) begin
++        fail($sformatf("stop reset: ONU %0d sent %0d of its 6 cells after its new migration", onus[k],
++                       cell_channel_log[onus[k]].size()));
++      end
++    end
++    $display("stop reset: %0d ONUs stopped mid-frame at a core reset, each served on its reset channel after it and migrated again",
++             4);
++    check_counters("stop_reset");
++  endtask
++
++  // ------------------------------------------------------------------
++  // held_limit_write: the edge at which a HELD_LIMIT write lands
++  //
++  // HELD_LIMIT reaches the ports only through holds, so the run times a hold
++  // that waits for room. Every framer is stalled with its prefetch full, so
++  // no channel wants a pipeline slot and the counts stand still. ONU A is
++  // held first and fills the limit. ONU B's hold then waits until A's move
++  // takes A's cells out of HELD_CELLS, which the rise of A's new channel's
++  // bit places to the edge. The edges from that change of the room to the
++  // fall of B's channel's bit are the ones that a change of HELD_LIMIT must
++  // take as well, since both enter the one fit test. ONU C's hold then
++  // waits for a timed write of HELD_LIMIT, which must land at the fifth
++  // core edge, so C's channel's bit falls exactly that many edges after it.
++  // The write is launched in a cycle of the same parity as the move, since
++  // a hold takes an odd cycle.
++  //
++  // A, B and C each fill their own channel's prefetch and FIFO, so that each
++  // drain waits for the ONU's own beats, which the resume checks measure
++  // from. Channel 2, where A moves, holds another ONU's cells.
++
++  task automatic test_held_limit_write();
++    int onu_a;
++    int onu_b;
++    int onu_c;
++    int count [CHANNELS];
++    int room_edge;
++    int fall_b;
++    int fall_c;
++    int landing;
++    int reaction;
++    int depth;
++    logic [31:0] value;
++
++    onu_a = 40;
++    onu_b = 41;
++    onu_c = 43;
++    power_on();
++
++    // cells queued behind full prefetches
++    for (int c = 0; c < CHANNELS; c++) stalled[c] = 1'b1;
++    tm_on = 1'b1;
++    /*verilator unroll_disable*/
++    for (int i = 0; i < 12; i++) begin
++      add_frame(onu_a, 1, 32);
++      add_frame(onu_b, 1, 32);
++      add_frame(102, 1, 32);
++      add_frame(onu_c, 1, 32);
++    end
++    wait_sent(5000.0);
++    core_cycles(300);
++    for (int c = 0; c < CHANNELS; c++) begin
++      reg_read(REG_DEPTH + 10'(c), value);
++      count[c] = int'(value);
++      if (count[c] < 3) fail($sformatf("held limit write: channel %0d holds only %0d counted cells", c, count[c]));
++    end
++    reg_write(REG_XOFF + 10'd1, count[1]);
++    reg_write(REG_XOFF + 10'd2, count[2] + 1);
++    reg_write(REG_XOFF + 10'd3, count[3]);
++    reg_write(REG_HELD_LIMIT, count[0] > count[1] ? count[0] : count[1]);
++    core_cycles(20);
++    if (in_xoff !== 4'hA) fail($sformatf("held limit write: in_xoff is %b with the thresholds set", in_xoff));
++
++    // A held and tuning, its beats drained
++    request(onu_a, 2, 2, 0);
++    wait_held(onu_a, 3000.0, depth);
++    if (depth != count[0]) fail($sformatf("held limit write: ONU %0d was held with %0d of its %0d cells", onu_a, depth, count[0]));
++    stalled[0] = 1'b0;
++
++    // B waits for room
++    xoff_record_start();
++    request(onu_b, 0, 1, 0);
++    core_cycles(200);
++    reg_read(REG_ONU + 10'(onu_b), value);
++    if (value[3] !== 1'b1 || value[2] !== 1'b0) fail($sformatf("held limit write: ONU %0d reads %08h while it waits for room", onu_b, value));
++    while (mig_phase[onu_a] == MIG_PAUSED) @(posedge clk_core);
++    core_cycles(200);
++    xoff_recording = 1'b0;
++
++    // the room changes at the edge where A's depth joins channel 2's count
++    room_edge = -1;
++    fall_b = -1;
++    for (int cycle = xoff_first_cycle; cycle < xoff_first_cycle + xoff_trace.size(); cycle++) begin
++      if (room_edge < 0 && xoff_sample(cycle, 2) === 1'b1) room_edge = cycle - 2;
++      if (fall_b < 0 && xoff_sample(cycle, 1) === 1'b0) fall_b = cycle;
++    end
++    if (room_edge < 0 || fall_b < 0) begin
++      fail($sformatf("held limit write: no %s after ONU %0d's move", room_edge < 0 ? "rise of in_xoff[2]" : "fall of in_xoff[1]", onu_a));
++      return;
++    end
++    xoff_hold(2, xoff_first_cycle, room_edge + 1, 1'b0, "held limit write, channel 2 before A's move");
++    xoff_hold(2, room_edge + 2, xoff_first_cycle + xoff_trace.size() - 1, 1'b1, "held limit write, A's cells on channel 2");
++    xoff_hold(1, xoff_first_cycle, fall_b - 1, 1'b1, "held limit write, B waiting for room");
++    xoff_hold(1, fall_b, xoff_first_cycle + xoff_trace.size() - 1, 1'b0, "held limit write, B held");
++    reaction = fall_b - room_edge;
++    reg_expect(REG_HELD_CELLS, 32'hFFFF_FFFF, count[1], "held limit write: HELD_CELLS with B held");
++
++    // C waits for a timed HELD_LIMIT write
++    reg_write(REG_HELD_LIMIT, count[1] + count[3] - 1);
++    request(onu_c, 2, 1, 0);
++    core_cycles(200);
++    reg_read(REG_ONU + 10'(onu_c), value);
++    if (value[3] !== 1'b1 || value[2] !== 1'b0) fail($sformatf("held limit write: ONU %0d reads %08h while it waits for room", onu_c, value));
++    xoff_record_start();
++    #(300.0);
++    forever begin
++      @(posedge clk_cfg);
++      if (clear_of_core_edges($realtime + CFG_PERIOD_NS)
++          && (core_edge_after($realtime + CFG_PERIOD_NS) + 4 - room_edge) % 2 == 0) break;
++    end
++    reg_write(REG_HELD_LIMIT, count[1] + count[3]);
++    if (!launch_clear) fail($sformatf("held limit write: the write began within %0.0f ps of a core edge", EDGE_CLEARANCE_NS * 1000.0));
++    landing = launch_cycle + 4;
++    core_cycles(200);
++    xoff_recording = 1'b0;
++    fall_c = -1;
++    for (int cycle = xoff_first_cycle; cycle < xoff_first_cycle + xoff_trace.size(); cycle++) begin
++      if (fall_c < 0 && xoff_sample(cycle, 3) === 1'b0) fall_c = cycle;
++    end
++    if (fall_c < 0) begin
++      fail($sformatf("held limit write: in_xoff[3] did not fall after HELD_LIMIT made room for ONU %0d", onu_c));
++    end else begin
++      xoff_hold(3, fall_c, xoff_first_cycle + xoff_trace.size() - 1, 1'b0, "held limit write, C held");
++      $display("held limit write: a hold falls %0d edges after the room changes; HELD_LIMIT landed at edge %0d after the request was taken",
++               reaction, fall_c - reaction - launch_cycle + 1);
++      if (fall_c != landing + reaction) begin
++        fail($sformatf("held limit write: in_xoff[3] fell in sample %0d, so HELD_LIMIT landed at edge %0d after the request was taken, where edge 5 is due",
++                       fall_c, fall_c - reaction - launch_cycle + 1));
++      end
++    end
++    xoff_hold(3, xoff_first_cycle, landing + reaction - 1, 1'b1, "held limit write, C waiting for the write");
++    reg_expect(REG_HELD_CELLS, 32'hFFFF_FFFF, count[1] + count[3], "held limit write: HELD_CELLS with B and C held");
++
++    // every migration ends once the framers run
++    for (int c = 0; c < CHANNELS; c++) stalled[c] = 1'b0;
++    wait_migrations(tuning_ns(3) + 5000.0, "held limit write");
++    wait_drained(10000.0, "held limit write");
++    for (int c = 0; c < CHANNELS; c++) reg_write(REG_XOFF + 10'(c), 32'h7FF);
++    reg_write(REG_HELD_LIMIT, 256);
++    check_counters("held_limit_write");
++  endtask
++
++  // ------------------------------------------------------------------
++  // loaded_drains: the count read after every drain behind a loaded framer
++  //
++  // The loaded channel of the review run, at threshold 100 and H = 10,
++  // drains one cell at a time, and after each drain a read of CHANNEL_DEPTH
++  // must give one cell less. Between the reads in_xoff may change once,
++  // after the release, to the value that the rule gives for the new count,
++  // and at the edge that the read decides it must follow the rule on the
++  // value read. The count drains from 100 through the fall at 89, then from
++  // 95 with the bit forced, and FORCE is cleared at the end.
++
++  localparam int LOADED_DRAINS = 14;
++
++  task automatic loaded_single_drain(input string what);
++    int old_count;
++    int shown;
++    int release_cycle;
++    int change;
++    logic want_before;
++    logic want_after;
++    logic [31:0] value;
++
++    old_count = known_depth[LOADED_CHANNEL];
++    want_before = known_xoff[LOADED_CHANNEL];
++    xoff_record_start();
++    core_cycles(10);
++    @(negedge clk_tx);
++    release_cycle = core_cycle + 1;
++    ready_budget[LOADED_CHANNEL] = BEATS_PER_CELL;
++    stalled[LOADED_CHANNEL] = 1'b0;
++    while (ready_budget[LOADED_CHANNEL] != 0) @(posedge clk_tx);
++    stalled[LOADED_CHANNEL] = 1'b1;
++    ready_budget[LOADED_CHANNEL] = -1;
++    core_cycles(60);
++    wait_clear_launch();
++    launched_read(REG_DEPTH + 10'(LOADED_CHANNEL), value, shown);
++    core_cycles(10);
++    xoff_recording = 1'b0;
++    loaded_trials++;
++
++    if (int'(value) != old_count - 1) begin
++      fail($sformatf("%s: CHANNEL_DEPTH %0d reads %0d after a drain of one cell from %0d", what, LOADED_CHANNEL, value, old_count));
++    end
++    want_after = known_force[LOADED_CHANNEL]
++                 || xoff_next(want_before, int'(value), known_threshold[LOADED_CHANNEL], known_hysteresis);
++    change = -1;
++    for (int cycle = xoff_first_cycle; cycle < xoff_first_cycle + xoff_trace.size(); cycle++) begin
++      if (xoff_sample(cycle, LOADED_CHANNEL) !== want_before) begin
++        change = cycle;
++        break;
++      end
++    end
++    if (want_after == want_before && change >= 0) begin
++      fail($sformatf("%s: in_xoff[%0d] left %0d in sample %0d while the count went from %0d to %0d", what, LOADED_CHANNEL,
++                     want_before, change, old_count, value));
++    end else if (want_after != want_before) begin
++      if (change < 0 || change <= release_cycle) begin
++        fail($sformatf("%s: in_xoff[%0d] did not change after the release, while the count went from %0d to %0d", what,
++                       LOADED_CHANNEL, old_count, value));
++      end else begin
++        xoff_hold(LOADED_CHANNEL, change, xoff_first_cycle + xoff_trace.size() - 1, want_after, what);
++      end
++    end
++    if (xoff_sample(shown, LOADED_CHANNEL) !== (known_force[LOADED_CHANNEL]
++        || xoff_next(xoff_sample(shown - 1, LOADED_CHANNEL), int'(value), known_threshold[LOADED_CHANNEL], known_hysteresis))) begin
++      fail($sformatf("%s: in_xoff[%0d] breaks the rule at a count of %0d read in sample %0d", what, LOADED_CHANNEL, value, shown));
++    end
++    known_depth[LOADED_CHANNEL] = int'(value);
++    known_xoff[LOADED_CHANNEL] = want_after;
++  endtask
++
++  task automatic test_loaded_drains();
++    int depth;
++    logic [31:0] value;
++
++    power_on();
++    stalled[LOADED_CHANNEL] = 1'b1;
++    tm_on = 1'b1;
++    reg_write(REG_XOFF + 10'(LOADED_CHANNEL), 100);
++    reg_write(REG_HYSTERESIS, 10);
++    /*verilator unroll_disable*/
++    for (int i = 0; i < 99; i++) add_frame(LOADED_ONU, 1, 32);
++    wait_sent(5000.0);
++    core_cycles(300);
++    reg_read(REG_DEPTH + 10'(LOADED_CHANNEL), value);
++    depth = int'(value);
++    if (depth < 90 || depth > 100) begin
++      fail($sformatf("loaded drains: 99 cells left a count of %0d", depth));
++      return;
++    end
++
++    // the count up to the threshold raises the bit
++    known_idle();
++    known_threshold[LOADED_CHANNEL] = 100;
++    known_hysteresis = 10;
++    /*verilator unroll_disable*/
++    for (int i = depth; i < 100; i++) add_frame(LOADED_ONU, 1, 32);
++    wait_sent(2000.0);
++    core_cycles(20);
++    loaded_count(100, "loaded drains, count at the threshold");
++    if (in_xoff[LOADED_CHANNEL] !== 1'b1) fail("loaded drains: in_xoff low at a count of 100 with threshold 100");
++    known_xoff[LOADED_CHANNEL] = 1'b1;
++    xoff_recording = 1'b0;
++
++    // one cell a drain, through the fall at 89
++    /*verilator unroll_disable*/
++    for (int k = 0; k < LOADED_DRAINS; k++) begin
++      loaded_single_drain($sformatf("loaded drain %0d from %0d", k, known_depth[LOADED_CHANNEL]));
++    end
++    if (known_xoff[LOADED_CHANNEL] !== 1'b0) fail("loaded drains: in_xoff did not fall by a count of 86");
++
++    // back to 95 with the bit low, then forced through the same drains
++    /*verilator unroll_disable*/
++    for (int i = known_depth[LOADED_CHANNEL]; i < 95; i++) add_frame(LOADED_ONU, 1, 32);
++    wait_sent(2000.0);
++    core_cycles(20);
++    loaded_count(95, "loaded drains, count back at 95");
++    known_idle();
++    known_depth[LOADED_CHANNEL] = 95;
++    known_threshold[LOADED_CHANNEL] = 100;
++    known_hysteresis = 10;
++    xoff_step(REG_FORCE, 32'h1 << LOADED_CHANNEL, "loaded drains, FORCE set at a count of 95");
++    xoff_recording = 1'b0;
++    /*verilator unroll_disable*/
++    for (int k = 0; k < LOADED_DRAINS; k++) begin
++      loaded_single_drain($sformatf("forced drain %0d from %0d", k, known_depth[LOADED_CHANNEL]));
++    end
++    xoff_record_start();
++    known_since = xoff_first_cycle;
++    xoff_step(REG_FORCE, 0, "loaded drains, FORCE cleared at a count of 81");
++    xoff_recording = 1'b0;
++    $display("loaded drains: %0d drains of one cell, each count read, from 100 through the fall at 89 and from 95 forced",
++             loaded_trials);
++
++    reg_write(REG_XOFF + 10'(LOADED_CHANNEL), 32'h7FF);
++    reg_write(REG_HYSTERESIS, 0);
++    stalled[LOADED_CHANNEL] = 1'b0;
++    wait_drained(30000.0, "loaded drains");
++    check_counters("loaded_drains");
++  endtask
++
++  // ------------------------------------------------------------------
+   // Run control
+ 
+   initial begin : main
+@@ -3880,6 +4253,18 @@
+         watchdog_ns = 150000.0;
+         test_review();
+       end
++      "stop_reset": begin
++        watchdog_ns = 80000.0;
++        test_stop_reset();
++      end
++      "held_limit_write": begin
++        watchdog_ns = 60000.0;
++        test_held_limit_write();
++      end
++      "loaded_drains": begin
++        watchdog_ns = 80000.0;
++        test_loaded_drains();
++      end
+       default: fail({"unknown test ", test_name});
+     endcase
+     final_checks();

@@ -84,7 +84,10 @@
       "+test=migrate +seed=2",
       "+test=regs",
       "+test=full",
-      "+test=review"
+      "+test=review",
+      "+test=stop_reset",
+      "+test=held_limit_write",
+      "+test=loaded_drains"
     ],
     "timescale": "1ns/1ps"
   },
