@@ -454,10 +454,10 @@ specification*, section Verification.
        state; no run checks that a core reset clears a stop flag set
        before it
      - low
-     - None in the design. The bench is held unchanged for release 1.3,
-       so the gap stays
-     - test=resets_core +seed=1 only (``make rel13-bench-bad``,
-       stop_without_reset); not covered by a directed case
+     - None in the design. The bench of release 1.3 gains a run in which a
+       core reset alone clears four stop flags set before it
+     - test=stop_reset and test=resets_core +seed=1 (``make
+       rel13-bench-bad``, stop_without_reset)
    * - 36
      - Release 1.3: a scan lockup latch behind a gate stands where its
        chain changes domain, far from the gate's registers, and a gate of

@@ -1537,7 +1537,20 @@ release 1.1 are those of release 1.0 with the ECO patch
 are ``tests/cases/registers_1_1.hex`` and
 ``tests/cases/registers_1_2.hex``. Its runs are selected by the plusarg
 ``test=``, and the design review lists which run covers each finding. The
-runs below are those of release 1.2.
+runs below are those of release 1.3, whose patch (``eco/clock_gating.patch``)
+adds the last three to the bench of release 1.2.
+
+The bench takes the core clock's period (``+period_ns``, 1.0717 by default)
+and the core cycles in 1 us (``+core_cycles_per_us``, 933.12 by default)
+from plusargs, and derives every core-clock bound from them. Latency is
+judged in core cycles, so the same runs hold any speed grade to the same
+targets. With the macro ``DQB_CORE_CYCLES_PER_US_X100`` defined, the block
+is built with its tick parameter at that value. ``make grade-bench`` runs
+every entry of release 1.3's design description on the grade's sources at
+918.6 ps and 1,088.64 cycles per us, and ``make grade-bench-bad`` checks that
+the tuning-time check catches a block left at 933.12 under that clock. The
+netlist and four-state benches take ``+period_ns`` as well
+(``CORE_PERIOD_NS`` in make).
 
 .. list-table::
    :header-rows: 1
@@ -1622,12 +1635,32 @@ runs below are those of release 1.2.
        count. FORCE held while such a channel drains past 89 falls
        at the clear. Last, FORCE on a channel while ONUs held with cells
        migrate out of it and into it
+   * - stop_reset
+     - Four ONUs in four ranges of 32 are stopped in mid-frame, then a core
+       reset comes alone. The slots, STATUS and ERROR must read clear and the
+       ONUs must be back on their reset channels. The rest of each frame and
+       new frames must leave on the reset channel, and each ONU must then
+       migrate again with its held queue whole
+   * - held_limit_write
+     - With every framer stalled, ONU B's hold waits for room until ONU A's
+       move frees it, which gives the edges from a change of room to a hold
+       (12). ONU C's hold then waits for a timed HELD_LIMIT write, and C's
+       ``in_xoff`` fall must place the landing at the fifth core edge, as
+       for the other register writes
+   * - loaded_drains
+     - Behind a loaded framer at threshold 100 and H = 10, 14 drains of one
+       cell from 100 past the fall at 89, then 14 from 95 with FORCE set,
+       then FORCE cleared. Each drain's CHANNEL_DEPTH is read and must be
+       one less, ``in_xoff`` may change at most once between reads and only
+       after the release, and at the edge that the read decides it must
+       follow the rule on the value read
 
 The count can't be watched at the ports, so the bench times ``in_xoff``
 where it knows the count: behind stalled framers, where it stands still,
 and in bursts of one-byte cells on an idle channel, which repeat cycle for
-cycle. A loaded channel does not repeat, and there each drain is checked
-at one read of CHANNEL_DEPTH. A read at the edge that computes the fall
+cycle. A loaded channel does not repeat, and there the review run checks
+the drains at one read of CHANNEL_DEPTH, while loaded_drains reads the
+count after every drain. A read at the edge that computes the fall
 rules out a fall that comes early, and one at the edge before rules out a
 late one, so the run makes both, after each kind of rise. The bench aims
 the reads with numbers it learns from the earlier drains, which only cost
