@@ -12,7 +12,7 @@ comma := ,
 CI_MUTANTS ?= yes
 CI_CHECKS  := lock,design,bench$(if $(filter yes,$(CI_MUTANTS)),$(comma)mutants$(comma)coverage)
 
-CI_STEPS := ci-signoff ci-place ci-floorplan ci-equivalence ci-early
+CI_STEPS := ci-signoff ci-place ci-floorplan ci-equivalence ci-grade ci-early
 
 .PHONY: ci $(CI_STEPS)
 
@@ -46,6 +46,11 @@ ci-floorplan:
 # The placed netlist against the 1.3 RTL
 ci-equivalence:
 	$(REL13_FLOW) equivalence EQUIVALENCE_RTL="$(REL13_RTL)"
+
+# The speed grade's sources: equal to 1.3 at the default tick, the whole
+# bench at the grade's clock, and the proof that the FIFO clears agree
+ci-grade:
+	$(MAKE) --no-print-directory core-tick-proof grade-bench fifo-cleared-proof
 
 # Constraints of every mode on the placed design
 ci-early:
