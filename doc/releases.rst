@@ -3,8 +3,12 @@ Cotinga-DQB releases
 =====================
 
 Every release of Cotinga-DQB so far is still built from this tree. The
-sources of release 1.0 stay in ``rtl/``, ``tb/`` and ``model/`` as they
-were released. Each later change is a patch in ``eco/`` that ``make``
+sources of release 1.0 stay in ``rtl/`` and ``model/`` as they were
+released. ``tb/`` is 1.0's bench with the core clock's period and cycles
+per microsecond taken from plusargs, whose defaults are the released
+values. Two of its margins are now derived from them and moved slightly
+(the resume margin of one tick plus 100 ns is 1,100.02 ns, and the pause
+timeout of 187 core cycles is 200.4 ns). Each later change is a patch in ``eco/`` that ``make``
 applies to a copy of those sources. The layouts of releases 1.1 and 1.2
 are ECOs on the layout before them, and release 1.3 is a new layout with
 1.2's pins, so building a later release never changes an earlier one. In run 20 a clean build of release 1.2's commit gave the final
@@ -392,3 +396,7 @@ with ``--record``, and run 23 is the release run at commit 915cf15. The
 README gives its figures against 1.2's, and *Cotinga-DQB specification*,
 section Clock gates (release 1.3), the gating.
 
+After the release, the bench of 1.3 (in ``eco/clock_gating.patch``, whose
+RTL hunks are unchanged) gained three runs: stop_reset, held_limit_write
+and loaded_drains. ``make signoff`` on the same layout passed with them in
+run 25.
