@@ -456,8 +456,8 @@ specification*, section Verification.
      - low
      - None in the design. The bench of release 1.3 gains a run in which a
        core reset alone clears four stop flags set before it
-     - test=stop_reset and test=resets_core +seed=1 (``make
-       rel13-bench-bad``, stop_without_reset)
+     - test=release_1_3 (its stop_reset test) and test=resets_core
+       +seed=1 (``make rel13-bench-bad``, stop_without_reset)
    * - 36
      - Release 1.3: a scan lockup latch behind a gate stands where its
        chain changes domain, far from the gate's registers, and a gate of

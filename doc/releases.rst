@@ -397,6 +397,7 @@ README gives its figures against 1.2's, and *Cotinga-DQB specification*,
 section Clock gates (release 1.3), the gating.
 
 After the release, the bench of 1.3 (in ``eco/clock_gating.patch``, whose
-RTL hunks are unchanged) gained three runs: stop_reset, held_limit_write
-and loaded_drains. ``make signoff`` on the same layout passed with them in
-run 25.
+RTL hunks are unchanged) gained three tests, stop_reset, held_limit_write
+and loaded_drains, which its design description runs in turn as one run,
+release_1_3, within the sign-off command's 12 runs. ``make signoff`` on the
+same layout passed with them in run 25.

@@ -1538,7 +1538,7 @@ are ``tests/cases/registers_1_1.hex`` and
 ``tests/cases/registers_1_2.hex``. Its runs are selected by the plusarg
 ``test=``, and the design review lists which run covers each finding. The
 runs below are those of release 1.3, whose patch (``eco/clock_gating.patch``)
-adds the last three to the bench of release 1.2.
+adds the last four to the bench of release 1.2.
 
 The bench takes the core clock's period (``+period_ns``, 1.0717 by default)
 and the core cycles in 1 us (``+core_cycles_per_us``, 933.12 by default)
@@ -1654,6 +1654,12 @@ netlist and four-state benches take ``+period_ns`` as well
        one less, ``in_xoff`` may change at most once between reads and only
        after the release, and at the edge that the read decides it must
        follow the rule on the value read
+   * - release_1_3
+     - stop_reset, held_limit_write and loaded_drains in turn in one
+       simulation, which is how the design description runs them. Between
+       two tests the bench makes the end checks of the first, stops the
+       clocks low, puts the block in reset and returns to its own state of
+       time 0, so that each test runs exactly as it does alone
 
 The count can't be watched at the ports, so the bench times ``in_xoff``
 where it knows the count: behind stalled framers, where it stands still,

@@ -6,10 +6,11 @@
 flags_without_reset      | dqb_queue_pipe.sv  | +test=resets_core +seed=1 +verilator+rand+reset+2 +verilator+seed+1;+test=resets_core +seed=3 | s/\.enable      (!rst_n || range_update),/.enable      (range_update),/
 held_limit_without_reset | dqb_regs.sv        | +test=resets_core +seed=1 +verilator+rand+reset+2 +verilator+seed+1;+test=resets_core +seed=3 | s/\.enable      (!rst_n || held_limit_write),/.enable      (held_limit_write),/
 # A stop flag left set by a core reset keeps its ONU off its channel once
-# cells come for it again, as they do in test=stop_reset. The resets_core
-# runs send none to the ONUs that were stopped, so there only the random
-# start catches it (seed 3 leaves seven of them set and passes).
-stop_without_reset       | dqb_migrate.sv     | +test=resets_core +seed=1 +verilator+rand+reset+2 +verilator+seed+1;+test=stop_reset | s/\.enable      (!rst_n || range_write),/.enable      (range_write),/
+# cells come for it again, as they do in the stop_reset test, which
+# test=release_1_3 runs first. The resets_core runs send none to the ONUs
+# that were stopped, so there only the random start catches it (seed 3
+# leaves seven of them set and passes).
+stop_without_reset       | dqb_migrate.sv     | +test=resets_core +seed=1 +verilator+rand+reset+2 +verilator+seed+1;+test=release_1_3 | s/\.enable      (!rst_n || range_write),/.enable      (range_write),/
 
 # reset term added where the registers have none
 fifo_entry_in_reset      | dqb_egress_fifo.sv | +test=resets_core +seed=1 +verilator+rand+reset+2 +verilator+seed+1;+test=resets_core +seed=3 | s/\.enable      (entry_write),/.enable      (!core_rst_n || entry_write),/

@@ -85,9 +85,7 @@
       "+test=regs",
       "+test=full",
       "+test=review",
-      "+test=stop_reset",
-      "+test=held_limit_write",
-      "+test=loaded_drains"
+      "+test=release_1_3"
     ],
     "timescale": "1ns/1ps"
   },
