@@ -217,3 +217,12 @@ slow corner in the modes named, in ps. Area is standard cells and taps.
      - not run
      - not run
      - 6,792 (placement)
+   * - 25 bench for any clock
+     - release 1.3's layout unchanged, SIGNOFF PASS with the new bench
+       (11 runs)
+     - +33.0 (SS)
+     - 0
+     - +8.9 (FF)
+     - 1 over the adjusted capacity, with free tracks
+     - 0
+     - 7,213
