@@ -11,10 +11,10 @@ PLACED_NETLIST    ?= $(or $(BUILD_DIR),build/$(DESIGN_TOP))/place.v
 SYNTH_DIR         ?= $(or $(BUILD_DIR),build/$(DESIGN_TOP))/synth
 # EQUIVALENCE_RTL names the RTL of another release than design.json's
 EQUIVALENCE_RTL   ?=
-# EQCHECK_PARAMS sets parameters of the reference's top (NAME=VALUE ...)
-EQCHECK_PARAMS    ?=
-# EQCHECK_DIR is the run's folder under build/
-EQCHECK_DIR       ?= eqcheck
+# EQUIVALENCE_PARAMS sets parameters of the reference's top (NAME=VALUE ...)
+EQUIVALENCE_PARAMS    ?=
+# EQUIVALENCE_DIR is the run's folder under build/
+EQUIVALENCE_DIR       ?= eqcheck
 EQCHECK_RTL       ?= $(or $(EQUIVALENCE_RTL),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 EQCHECK_PLATFORM  ?= $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 EQCHECK_LIBERTY   ?= $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(EQCHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
@@ -35,12 +35,12 @@ equivalence: $(PLACED_NETLIST)
 	test -n "$(strip $(EQCHECK_LIBERTY))" || { echo "eqcheck: no Liberty files given"; exit 1; }; \
 	test -d $(SYNTH_DIR)/stages || { echo "eqcheck: no synthesis stages in $(SYNTH_DIR)"; exit 1; }; \
 	mkdir -p build; \
-	dir=$$(cd build && pwd -P)/$(EQCHECK_DIR); \
+	dir=$$(cd build && pwd -P)/$(EQUIVALENCE_DIR); \
 	rm -rf "$$dir"; \
 	mkdir -p "$$dir/in"; \
 	$(EQCHECK_REF) --top $(DESIGN_TOP) $(foreach lib,$(EQCHECK_LIBERTY),--lib $(lib)) \
 	  $(if $(PREFETCH_DEPTH),-G PREFETCH_DEPTH=$(PREFETCH_DEPTH)) \
-	  $(foreach param,$(EQCHECK_PARAMS),-G $(param)) \
+	  $(foreach param,$(EQUIVALENCE_PARAMS),-G $(param)) \
 	  $(foreach port,$(EQCHECK_SCAN_OUTS),--remove-port $(port)) \
 	  --findings "$$dir/in/findings.txt" \
 	  -o "$$dir/in/reference.v" $(EQCHECK_RTL) > "$$dir/reference.log" 2>&1 \
