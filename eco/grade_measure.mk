@@ -99,5 +99,5 @@ GRADE_PLACED_EQUIVALENCE = $(GRADE_FLOW) equivalence PLACED_NETLIST=$(GRADE_DIR)
 .PHONY: grade-equivalence
 
 grade-equivalence: grade-place
-	$(GRADE_PLACED_EQUIVALENCE) EQCHECK_DIR=$(notdir $(GRADE_DIR))/eqcheck \
-	  EQCHECK_PARAMS=CORE_CYCLES_PER_US_X100=$(GRADE_CYCLES_PER_US_X100)
+	$(GRADE_PLACED_EQUIVALENCE) EQUIVALENCE_DIR=$(notdir $(GRADE_DIR))/equivalence \
+	  EQUIVALENCE_PARAMS=CORE_CYCLES_PER_US_X100=$(GRADE_CYCLES_PER_US_X100)

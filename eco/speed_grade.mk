@@ -34,7 +34,7 @@ GRADE_EQUIVALENCE = $(MAKE) --no-print-directory equivalence BUILD_DIR=$(REL13_D
 core-tick-proof: rel13-synth grade-source
 	@mkdir -p $(GRADE_DIR)/proof
 	formal/core_tick_equiv.sh $(REL13_SRC) $(GRADE_SRC) $(GRADE_DIR)/proof/core_tick.log
-	$(GRADE_EQUIVALENCE) EQCHECK_DIR=eqcheck_core_tick
+	$(GRADE_EQUIVALENCE) EQUIVALENCE_DIR=equivalence_core_tick
 
 # At the grade's rate the controller's proof must fail. The equivalence run
 # gives no answer there within its budget, since the first differing tick
