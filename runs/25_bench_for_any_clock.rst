@@ -65,4 +65,5 @@ rel13-mutant-proof`` and ``make fifo-cleared-proof``.
 
 CI at commit fa6c587, from a clean clone with an empty home folder: 6
 passed, 0 failed in 1,008 s (``.ci/run``), on a machine shared with this
-run.
+run. Again at commit d3dba9f, after the equivalence variables were renamed:
+6 passed, 0 failed in 893 s.
