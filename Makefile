@@ -17,6 +17,17 @@ CONSTRAINTS     := $(wildcard constraints/*.sdc constraints/*.tcl)
 
 include tools/flow.mk
 
+# The core period in ps where a speed grade gives it (the constraint files
+# default to the base grade's). It goes to every layout step, and into every
+# stage's stamp, so that a stage runs again when it changes.
+CORE_PERIOD_PS  ?=
+ifneq ($(CORE_PERIOD_PS),)
+export CORE_PERIOD_PS
+STAGE_WORDS     := $(TOOL_VERSIONS) core period $(CORE_PERIOD_PS)
+else
+STAGE_WORDS     := $(TOOL_VERSIONS)
+endif
+
 export PLATFORM_DIR THREADS PREFETCH_DEPTH SDC_HELPER_DIR FLOW_SDC
 
 STAMPS          := $(BUILD_DIR)/stamps
@@ -51,7 +62,7 @@ endef
 # Synthesis
 $(STAMPS)/synth: FORCE
 	@test -f $(FLOW_SDC) || { echo "missing $(FLOW_SDC)"; exit 1; }
-	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_COMMON) tools/flow.mk $(FLOW_SDC) $(CONSTRAINTS),$(PREFETCH_DEPTH) $(SYNTH_EFFORT) $(TOOL_VERSIONS)$(if $(SYNTH_PARAMETERS), $(SYNTH_PARAMETERS)))
+	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_COMMON) tools/flow.mk $(FLOW_SDC) $(CONSTRAINTS),$(PREFETCH_DEPTH) $(SYNTH_EFFORT) $(STAGE_WORDS)$(if $(SYNTH_PARAMETERS), $(SYNTH_PARAMETERS)))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	@mkdir -p $(LOGS)
@@ -67,7 +78,7 @@ PIN_SOURCE_DEF  ?=
 export PIN_SOURCE_DEF
 
 $(STAMPS)/floorplan: FORCE | $(SYNTH_NETLIST) $(PIN_SOURCE_DEF)
-	$(call stamp,$(SYNTH_NETLIST) $(PIN_SOURCE_DEF) $(FLOW_COMMON) $(FLOORPLAN_TCL) $(FLOW_SDC) $(CONSTRAINTS),$(TOOL_VERSIONS))
+	$(call stamp,$(SYNTH_NETLIST) $(PIN_SOURCE_DEF) $(FLOW_COMMON) $(FLOORPLAN_TCL) $(FLOW_SDC) $(CONSTRAINTS),$(STAGE_WORDS))
 
 $(FLOORPLAN_DB): $(STAMPS)/floorplan
 	STAGE_DIR=$(BUILD_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
@@ -77,7 +88,7 @@ floorplan: $(FLOORPLAN_DB)
 
 # Scan: first placement by wire length, chains stitched by location
 $(STAMPS)/scan: FORCE | $(FLOORPLAN_DB)
-	$(call stamp,$(FLOORPLAN_DB) $(FLOW_COMMON) $(SCAN_TCL) $(FLOW_SDC) $(CONSTRAINTS),$(TOOL_VERSIONS))
+	$(call stamp,$(FLOORPLAN_DB) $(FLOW_COMMON) $(SCAN_TCL) $(FLOW_SDC) $(CONSTRAINTS),$(STAGE_WORDS))
 
 $(SCAN_DB): $(STAMPS)/scan
 	STAGE_DIR=$(BUILD_DIR) FLOORPLAN_DB=$(FLOORPLAN_DB) \
@@ -88,7 +99,7 @@ scan: $(SCAN_DB)
 
 # Placement: timing-driven placement, repair, detailed placement
 $(STAMPS)/place: FORCE | $(SCAN_DB)
-	$(call stamp,$(SCAN_DB) $(FLOW_COMMON) $(PLACE_TCL) $(FLOW_SDC) $(CONSTRAINTS),$(TOOL_VERSIONS))
+	$(call stamp,$(SCAN_DB) $(FLOW_COMMON) $(PLACE_TCL) $(FLOW_SDC) $(CONSTRAINTS),$(STAGE_WORDS))
 
 $(PLACE_DB): $(STAMPS)/place
 	STAGE_DIR=$(BUILD_DIR) SCAN_DB=$(SCAN_DB) \
@@ -96,7 +107,7 @@ $(PLACE_DB): $(STAMPS)/place
 
 # Reports of the placed design: timing in each mode, size, picture
 $(STAMPS)/reports: FORCE | $(PLACE_DB)
-	$(call stamp,$(PLACE_DB) $(FLOW_COMMON) $(REPORT_TCL) flow/image.tcl $(CONSTRAINTS),$(TOOL_VERSIONS))
+	$(call stamp,$(PLACE_DB) $(FLOW_COMMON) $(REPORT_TCL) flow/image.tcl $(CONSTRAINTS),$(STAGE_WORDS))
 
 $(REPORTS)/timing_%.txt: $(STAMPS)/reports
 	STAGE_DB=$(PLACE_DB) REPORT_DIR=$(REPORTS) MODE=$* MODE_SDC=constraints/$*.sdc \
@@ -164,6 +175,7 @@ include eco/metal_eco.mk
 include eco/release_1_3.mk
 include eco/gating_bad.mk
 include eco/speed_grade.mk
+include eco/release_1_4.mk
 -include eco/grade_measure.mk
 include tb/grade.mk
 include flow/place_spares.mk

@@ -6,15 +6,16 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Clocks
-create_clock -name clk_core -period 1071.7 [get_ports clk_core]
+set constraints_dir [file dirname [info script]]
+source [file join $constraints_dir core_clock.tcl]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_tx -period 1607.5 [get_ports clk_tx]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set_clock_uncertainty -setup 32.2 [get_clocks clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -setup 48.3 [get_clocks clk_tx]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-set constraints_dir [file dirname [info script]]
 source [file join $constraints_dir environment.tcl]
 source /opt/signoff/sdc.tcl
 
@@ -36,8 +37,8 @@ source [file join $constraints_dir fast_crossings.tcl]
 # Core and register-port domains
 # The register port runs on scan_clk here, and its handshake and the chains' lockup latch cross as in
 # functional mode, with the same bound of one core period and no hold check between the unrelated clocks.
-set_max_delay 1071.7 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_core]
-set_max_delay 1071.7 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks scan_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks scan_clk]
 

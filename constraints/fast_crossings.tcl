@@ -5,7 +5,7 @@
 # path to one core period, the shorter of the two, so that no two steps of a Gray count can reach a
 # synchronizer out of order and a word has settled before its pointer arrives. Hold has no meaning between
 # these unrelated clocks.
-set_max_delay 1071.7 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tx]
-set_max_delay 1071.7 -ignore_clock_latency -from [get_clocks clk_tx] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tx]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_tx] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tx]
 set_false_path -hold -from [get_clocks clk_tx] -to [get_clocks clk_core]

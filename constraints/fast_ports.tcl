@@ -2,9 +2,9 @@
 set core_outside [at_mean_arrival clk_core]
 set ingress_inputs [get_ports in_* -filter "direction == input"]
 set ingress_outputs [get_ports in_* -filter "direction == output"]
-set_input_delay {*}$core_outside -max 697 $ingress_inputs
+set_input_delay {*}$core_outside -max $ingress_outside $ingress_inputs
 set_input_delay {*}$core_outside -min 0 $ingress_inputs
-set_output_delay {*}$core_outside -max 697 $ingress_outputs
+set_output_delay {*}$core_outside -max $ingress_outside $ingress_outputs
 set_output_delay {*}$core_outside -min 0 $ingress_outputs
 
 # Egress to the four framers, east edge

@@ -8,11 +8,13 @@
 # transmit registers untimed. Sign-off times each mode from its own file.
 
 # Clocks
-create_clock -name clk_core -period 1071.7 [get_ports clk_core]
+set constraints_dir [file dirname [info script]]
+source [file join $constraints_dir core_clock.tcl]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_tx -period 1607.5 [get_ports clk_tx]
 create_clock -name clk_cfg -period 8000 [get_ports clk_cfg]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set_clock_uncertainty -setup 32.2 [get_clocks clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -setup 48.3 [get_clocks clk_tx]
 set_clock_uncertainty -setup 240 [get_clocks clk_cfg]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
@@ -30,7 +32,6 @@ set clock_muxes [get_cells {u_occ_core.u_mux.u_mux u_occ_tx.u_mux.u_mux u_cfg_cl
 set_disable_timing -from A2 -to Y $clock_muxes
 set_disable_timing -from B2 -to Y $clock_muxes
 
-set constraints_dir [file dirname [info script]]
 source [file join $constraints_dir environment.tcl]
 source /opt/signoff/sdc.tcl
 
@@ -62,8 +63,8 @@ source [file join $constraints_dir fast_crossings.tcl]
 # Core and register-port domains
 # The four-phase handshake and the chains' lockup latch cross here, as in functional mode: one core period on
 # every path, no hold check between the unrelated clocks.
-set_max_delay 1071.7 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
-set_max_delay 1071.7 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
@@ -74,7 +75,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # clk_core only gives the bound a clocked start, which the layout timer needs to count the synchronizers'
 # first flops as constrained.
 set_input_delay 0 -clock clk_core [get_ports scan_en]
-set_max_delay 1071.7 -ignore_clock_latency -from [get_ports scan_en]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 # Static test inputs

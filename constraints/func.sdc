@@ -5,15 +5,16 @@
 set_case_analysis 0 [get_ports scan_mode]
 
 # Clocks
-create_clock -name clk_core -period 1071.7 [get_ports clk_core]
+set constraints_dir [file dirname [info script]]
+source [file join $constraints_dir core_clock.tcl]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_tx -period 1607.5 [get_ports clk_tx]
 create_clock -name clk_cfg -period 8000 [get_ports clk_cfg]
-set_clock_uncertainty -setup 32.2 [get_clocks clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -setup 48.3 [get_clocks clk_tx]
 set_clock_uncertainty -setup 240 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-set constraints_dir [file dirname [info script]]
 source [file join $constraints_dir environment.tcl]
 source /opt/signoff/sdc.tcl
 
@@ -37,8 +38,8 @@ source [file join $constraints_dir fast_crossings.tcl]
 # address, data and read data held still while they are in flight, and so do the scan chains through their
 # lockup latch from core to register-port flops. We bound each path to one core period so the held words
 # settle well before the synchronized level that qualifies them, and drop hold between the unrelated clocks.
-set_max_delay 1071.7 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
-set_max_delay 1071.7 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
@@ -47,7 +48,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # controllers' synchronizers and, once the chains are stitched, every scan enable. We bound them to one core
 # period and drop hold. For scan_en the bound also makes every scan enable settle before the controllers
 # start the capture pulses, two PLL cycles after their synchronizers see it fall.
-set_max_delay 1071.7 -ignore_clock_latency -from [get_ports {rst_core_n rst_tx_n rst_cfg_n scan_en}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_tx_n rst_cfg_n scan_en}]
 set_false_path -hold -from [get_ports {rst_core_n rst_tx_n rst_cfg_n scan_en}]
 
 # Chain heads

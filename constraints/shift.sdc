@@ -6,16 +6,17 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # Clocks
+set constraints_dir [file dirname [info script]]
+source [file join $constraints_dir core_clock.tcl]
 # The controllers' own flops stay on the PLL clocks through shift, so both PLL clocks are kept for them.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-create_clock -name clk_core -period 1071.7 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_tx -period 1607.5 [get_ports clk_tx]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
-set_clock_uncertainty -setup 32.2 [get_clocks clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -setup 48.3 [get_clocks clk_tx]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-set constraints_dir [file dirname [info script]]
 source [file join $constraints_dir environment.tcl]
 source /opt/signoff/sdc.tcl
 

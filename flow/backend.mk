@@ -31,7 +31,7 @@ corner_of = $(word 2,$(subst _, ,$(1)))
 CTS_INPUT_DB    ?= $(PLACE_DB)
 
 $(STAMPS)/cts: FORCE | $(CTS_INPUT_DB)
-	$(call stamp,$(CTS_INPUT_DB) $(BACKEND_COMMON) flow/cts.tcl $(FLOW_SDC) $(CONSTRAINTS),$(TOOL_VERSIONS))
+	$(call stamp,$(CTS_INPUT_DB) $(BACKEND_COMMON) flow/cts.tcl $(FLOW_SDC) $(CONSTRAINTS),$(STAGE_WORDS))
 
 $(CTS_DB): $(STAMPS)/cts
 	STAGE_DIR=$(BUILD_DIR) PLACE_DB=$(CTS_INPUT_DB) \
@@ -41,7 +41,7 @@ cts: $(CTS_DB) $(foreach item,$(MODE_CORNERS),$(REPORTS)/cts/timing_$(item).txt)
 
 # Global and detailed routing, fill; the stage writes route.spef too
 $(STAMPS)/route: FORCE | $(CTS_DB)
-	$(call stamp,$(CTS_DB) $(BACKEND_COMMON) flow/route.tcl $(FLOW_SDC) $(CONSTRAINTS),$(TOOL_VERSIONS))
+	$(call stamp,$(CTS_DB) $(BACKEND_COMMON) flow/route.tcl $(FLOW_SDC) $(CONSTRAINTS),$(STAGE_WORDS))
 
 $(ROUTE_DB): $(STAMPS)/route
 	STAGE_DIR=$(BUILD_DIR) CTS_DB=$(CTS_DB) REPORT_DIR=$(REPORTS)/route \
@@ -51,7 +51,7 @@ route: $(ROUTE_DB) $(foreach item,$(MODE_CORNERS),$(REPORTS)/route/timing_$(item
 
 # ECO rounds on the routed design, one mode after the other
 $(STAMPS)/eco: FORCE | $(ROUTE_DB)
-	$(call stamp,$(ROUTE_DB) $(BUILD_DIR)/route.spef $(BACKEND_COMMON) flow/eco.tcl $(CONSTRAINTS),$(TOOL_VERSIONS))
+	$(call stamp,$(ROUTE_DB) $(BUILD_DIR)/route.spef $(BACKEND_COMMON) flow/eco.tcl $(CONSTRAINTS),$(STAGE_WORDS))
 
 $(BUILD_DIR)/eco_func.odb: $(STAMPS)/eco
 	MODE=func MODE_SDC=constraints/func.sdc REPORT_DIR=$(REPORTS)/eco \
@@ -77,7 +77,7 @@ LEAKAGE_DB          := $(BUILD_DIR)/leakage.odb
 LEAKAGE_THRESHOLDS  ?= 300 200 150 100 70 50 40
 
 $(STAMPS)/leakage: FORCE | $(ECO_DB)
-	$(call stamp,$(ECO_DB) $(BUILD_DIR)/eco.spef $(BACKEND_COMMON) flow/leakage_recovery.tcl $(CONSTRAINTS),$(LEAKAGE_THRESHOLDS) $(TOOL_VERSIONS))
+	$(call stamp,$(ECO_DB) $(BUILD_DIR)/eco.spef $(BACKEND_COMMON) flow/leakage_recovery.tcl $(CONSTRAINTS),$(LEAKAGE_THRESHOLDS) $(STAGE_WORDS))
 
 $(BUILD_DIR)/leakage_func.odb: $(STAMPS)/leakage
 	MODE=func MODE_SDC=constraints/func.sdc REPORT_DIR=$(REPORTS)/leakage LEAKAGE_THRESHOLDS="$(LEAKAGE_THRESHOLDS)" \
@@ -103,7 +103,7 @@ leakage: $(LEAKAGE_DB)
 FINAL_INPUT_DB  ?= $(ECO_DB)
 
 $(STAMPS)/final: FORCE | $(FINAL_INPUT_DB)
-	$(call stamp,$(FINAL_INPUT_DB) $(BACKEND_COMMON) flow/finish.tcl $(FLOW_SDC) $(CONSTRAINTS),$(TOOL_VERSIONS))
+	$(call stamp,$(FINAL_INPUT_DB) $(BACKEND_COMMON) flow/finish.tcl $(FLOW_SDC) $(CONSTRAINTS),$(STAGE_WORDS))
 
 $(FINAL_DB): $(STAMPS)/final
 	STAGE_DIR=$(BUILD_DIR) ECO_DB=$(FINAL_INPUT_DB) REPORT_DIR=$(REPORTS)/final \
@@ -196,7 +196,7 @@ HANDOFF_DIR     := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_ITEMS   := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_SDCS    := $(foreach mode,$(MODES),constraints/$(mode).sdc) \
-                   $(foreach file,environment fast_ports fast_crossings,constraints/$(file).tcl)
+                   $(foreach file,core_clock environment fast_ports fast_crossings,constraints/$(file).tcl)
 HANDOFF_SPEFS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
 HANDOFF_LIBS    := $(foreach item,$(HANDOFF_ITEMS),$(HANDOFF_DIR)/$(DESIGN)_$(item).lib)
 HANDOFF_TIMING  := $(foreach item,$(HANDOFF_ITEMS),$(HANDOFF_DIR)/timing/timing_$(item).txt)
@@ -210,7 +210,7 @@ HANDOFF_CHECK_ARGS := --design $(DESIGN) --modes $(MODES) --corners $(HANDOFF_CO
 .PHONY: check-handoff-bad liberty-compare
 
 $(STAMPS)/handoff: FORCE | $(FINAL_DB)
-	$(call stamp,$(FINAL_DB) $(BACKEND_COMMON) flow/handoff.tcl $(CONSTRAINTS),$(TOOL_VERSIONS))
+	$(call stamp,$(FINAL_DB) $(BACKEND_COMMON) flow/handoff.tcl $(CONSTRAINTS),$(STAGE_WORDS))
 
 $(HANDOFF_DIR)/$(DESIGN).lef: $(STAMPS)/handoff
 	STAGE_DB=$(FINAL_DB) HANDOFF_VIEW=abstract HANDOFF_FILE=$@ \
