@@ -44,7 +44,7 @@ eco-source: $(ECO_SRC)/applied
 
 # Synthesis of release 1.1, as that of release 1.0
 $(ECO_STAMPS)/synth: FORCE | $(ECO_SRC)/applied
-	$(call stamp,$(ECO_SRC)/applied $(ECO_RTL) $(SYNTH_SCRIPT) $(FLOW_COMMON) tools/flow.mk $(FLOW_SDC) $(CONSTRAINTS),$(PREFETCH_DEPTH) $(SYNTH_EFFORT) $(TOOL_VERSIONS))
+	$(call stamp,$(ECO_SRC)/applied $(ECO_RTL) $(SYNTH_SCRIPT) $(FLOW_COMMON) tools/flow.mk $(FLOW_SDC) $(CONSTRAINTS),$(PREFETCH_DEPTH) $(SYNTH_EFFORT) $(STAGE_WORDS))
 
 $(ECO_SYNTH): $(ECO_STAMPS)/synth
 	@mkdir -p $(ECO_LOGS)

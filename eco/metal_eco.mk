@@ -17,7 +17,7 @@ REL12_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_1_2
 
 # The patch logic on the spares' kinds
 $(REL12_STAMPS)/patch_synth: FORCE
-	$(call stamp,$(REL12_PATCH_RTL) $(SPARE_CLUSTERS) $(SPARE_SYNTH_SCRIPT) flow/settings.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(REL12_PATCH_RTL) $(SPARE_CLUSTERS) $(SPARE_SYNTH_SCRIPT) flow/settings.tcl,$(STAGE_WORDS))
 
 $(REL12_PATCH_NET): $(REL12_STAMPS)/patch_synth
 	@mkdir -p $(@D) $(REL12_LOGS)

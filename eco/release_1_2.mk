@@ -32,7 +32,7 @@ rel12-source: $(REL12_SRC)/applied
 # Synthesis of release 1.2, as that of release 1.0: the reference of the
 # equivalence check, never placed
 $(REL12_STAMPS)/synth: FORCE | $(REL12_SRC)/applied
-	$(call stamp,$(REL12_SRC)/applied $(REL12_RTL) $(SYNTH_SCRIPT) $(FLOW_COMMON) tools/flow.mk $(FLOW_SDC) $(CONSTRAINTS),$(PREFETCH_DEPTH) $(SYNTH_EFFORT) $(TOOL_VERSIONS))
+	$(call stamp,$(REL12_SRC)/applied $(REL12_RTL) $(SYNTH_SCRIPT) $(FLOW_COMMON) tools/flow.mk $(FLOW_SDC) $(CONSTRAINTS),$(PREFETCH_DEPTH) $(SYNTH_EFFORT) $(STAGE_WORDS))
 
 $(REL12_SYNTH): $(REL12_STAMPS)/synth
 	@mkdir -p $(REL12_LOGS)

@@ -25,7 +25,7 @@ endif
 
 $(STAMPS)/place_spares: FORCE | $(PLACE_DB)
 	$(call stamp,$(PLACE_DB) $(BUILD_DIR)/place.def $(BACKEND_COMMON) flow/place_spares.tcl \
-	  scripts/spare_clusters.py scripts/layout_pictures.py,$(SPARE_REACH) $(TOOL_VERSIONS))
+	  scripts/spare_clusters.py scripts/layout_pictures.py,$(SPARE_REACH) $(STAGE_WORDS))
 
 # Cluster places from the placed design
 $(PLACE_SPARES_CLUSTERS): $(STAMPS)/place_spares
