@@ -1149,6 +1149,35 @@ flow's own sessions hold the gates' test enables at 0 in shift to time the
 registers behind them, and sign-off times them from the shift constraints.
 
 
+Speed grade (release 1.4)
+-------------------------
+
+Release 1.4 is release 1.3's function with clk_core at 1,088.64 MHz
+(918.6 ps). Its sources are release 1.3's with ``eco/core_tick.patch`` and
+``eco/speed_grade.patch``, which sets ``CORE_CYCLES_PER_US_X100`` to 108,864
+and makes two changes for timing. Neither adds a cycle to any path that the
+testbench measures, so the first beat of an empty queue on an idle channel
+reaches its egress FIFO at the same edge as in release 1.3.
+
+The egress FIFO's write side takes its room from a register. In each cycle
+the flag for the next cycle is computed from the write count after this
+cycle's write and the synchronized read count, and it shows room while
+fewer than 16 entries are taken. By the next cycle the read count may have
+moved on, which can only free entries, so the flag never shows room that
+is not there. A flag computed from the write count before this cycle's
+write would miss that write: with 15 entries taken and ``txC_tready`` low,
+a beat written in one cycle would leave the flag showing room in the next,
+and the 17th beat would overwrite the oldest unread entry. ``write_ready``
+is the flag, held low while the clear handshake is under way and while the
+core is in reset.
+
+The count strobes of the enqueue and dequeue counters (``ENQUEUE_COUNT``
+and ``DEQUEUE_COUNT``) are registered before they open the counters' clock
+gates, so each count steps one core cycle after its event. The strobe
+registers are cleared in a core reset, so an event in the cycle before a
+reset is not counted after it.
+
+
 Resets
 ======
 
