@@ -38,7 +38,13 @@ FLOORPLAN_DB    := $(BUILD_DIR)/floorplan.odb
 SCAN_DB         := $(BUILD_DIR)/scan.odb
 PLACE_DB        := $(BUILD_DIR)/place.odb
 
-FLOW_COMMON     := flow/settings.tcl flow/common.tcl
+# LAYOUT_SETTINGS, where given, is a file of a release's own settings that
+# the common ones read last
+LAYOUT_SETTINGS ?=
+ifneq ($(LAYOUT_SETTINGS),)
+export LAYOUT_SETTINGS
+endif
+FLOW_COMMON     := flow/settings.tcl flow/common.tcl $(LAYOUT_SETTINGS)
 FLOORPLAN_TCL   := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
                    flow/regions.tcl flow/scan_swap.tcl
 SCAN_TCL        := flow/scan_place.tcl flow/scan_stitch.tcl

@@ -1,5 +1,5 @@
 --- a/rtl/cotinga_dqb.sv
-+++ b/rtl/cotinga_dqb.sv
++++ c/rtl/cotinga_dqb.sv
 @@ -2,7 +2,7 @@
  module cotinga_dqb #(
    parameter int PREFETCH_DEPTH = 3,
@@ -10,8 +10,18 @@
    input  logic         clk_core,
    input  logic         clk_tx,
 --- a/rtl/dqb_egress_fifo.sv
-+++ b/rtl/dqb_egress_fifo.sv
-@@ -43,7 +43,9 @@
++++ c/rtl/dqb_egress_fifo.sv
+@@ -32,7 +32,8 @@
+   // core side
+   logic       clear_request_q;
+   logic       pointer_clear_q;
+-  logic       core_idle;
++  logic       clear_request_next;
++  logic       pointer_clear_next;
+   logic       write_pointer_clear;
+   logic [5:0] write_count_q;
+   logic [5:0] write_count_next;
+@@ -43,7 +44,9 @@
    logic [5:0] accepted_count_q;
    logic       tx_clear_request_sync;
    logic       tx_clear_ack_sync;
@@ -22,7 +32,45 @@
  
    // tx side
    logic       tx_clear_request_q;
-@@ -153,14 +155,24 @@
+@@ -100,23 +103,29 @@
+   // tx resumes reading one cycle after it sees the drop, when its pointer
+   // synchronizer already holds the new value. A core reset holds 10, and the
+   // handshake finishes by itself after the reset.
+-  always_ff @(posedge core_clk) begin
++  always_comb begin
++    clear_request_next = clear_request_q;
++    pointer_clear_next = pointer_clear_q;
+     if (!core_rst_n) begin
+-      clear_request_q <= 1'b1;
+-      pointer_clear_q <= 1'b0;
++      clear_request_next = 1'b1;
++      pointer_clear_next = 1'b0;
+     end else if (clear_request_q) begin
+       if (tx_clear_ack_sync) begin
+-        clear_request_q <= 1'b0;
+-        pointer_clear_q <= 1'b1;
++        clear_request_next = 1'b0;
++        pointer_clear_next = 1'b1;
+       end
+     end else if (pointer_clear_q) begin
+-      pointer_clear_q <= tx_clear_ack_sync;
++      pointer_clear_next = tx_clear_ack_sync;
+     end else begin
+-      clear_request_q <= tx_clear_request_sync;
++      clear_request_next = tx_clear_request_sync;
+     end
+   end
+ 
+-  assign core_idle = !clear_request_q && !pointer_clear_q;
++  always_ff @(posedge core_clk) begin
++    clear_request_q <= clear_request_next;
++    pointer_clear_q <= pointer_clear_next;
++  end
++
+   assign cleared = !clear_request_q && pointer_clear_q && !tx_clear_ack_sync;
+   assign write_pointer_clear = clear_request_q && tx_clear_ack_sync;
+ 
+@@ -153,14 +162,26 @@
      end
    end
  
@@ -39,6 +87,8 @@
 +  // cycle's write and the synchronized read count, and shows room while fewer
 +  // than 16 entries are taken. The read count is then a cycle older than the
 +  // flag's own cycle, which can only show less room than there is, never more.
++  // The flag also holds the next state of the clear handshake, so that the
++  // handshake adds no gate after it.
 +  always_comb begin
 +    for (int i = 0; i < 6; i++) begin
 +      read_count_sync[i] = ^(read_gray_sync >> i);
@@ -48,15 +98,15 @@
 +  assign entries_next = write_count_next - read_count_sync;
 +
 +  always_ff @(posedge core_clk) begin
-+    room_q <= entries_next < 6'd16;
++    room_q <= !clear_request_next && !pointer_clear_next && (entries_next < 6'd16);
 +  end
 +
-+  assign write_ready = core_idle && core_rst_n && room_q;
++  assign write_ready = core_rst_n && room_q;
    assign core_empty = write_gray_q == read_gray_sync;
  
    // While a clear is under way the view can pass through intermediate values,
 --- a/rtl/dqb_regs.sv
-+++ b/rtl/dqb_regs.sv
++++ c/rtl/dqb_regs.sv
 @@ -97,6 +97,8 @@
    logic              enqueue_count_clk;
    logic              hysteresis_clk;

@@ -113,6 +113,15 @@ proc with_own_logic {members} {
   return $members
 }
 
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc hold_in_region {name members x0 y0 x1 y1} {
   if {[llength $members] == 0} {
     error "regions: no cells for $name"
@@ -149,7 +158,8 @@ foreach channel {0 1 2 3} {
   set pattern [format $egress_cells_pattern $channel]
   set registers {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match $pattern $name] && ![matches_any $name $egress_cells_excluded]} {
       lappend registers $inst
     }
   }

@@ -67,6 +67,7 @@ set root_height 3.24
 set port_region_width 8.0
 set port_region_margin 4.0
 set egress_cells_pattern {*channel?%d?.u_egress*}
+set egress_cells_excluded {}
 
 # Floorplan: pins
 set pin_layer_horizontal M4
@@ -93,3 +94,8 @@ set sync_first_stage *.stage1_q*
 # Placement
 set place_density 0.62
 set setup_margin 0.0
+
+# A release's own settings, read last
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
