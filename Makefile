@@ -44,7 +44,9 @@ LAYOUT_SETTINGS ?=
 ifneq ($(LAYOUT_SETTINGS),)
 export LAYOUT_SETTINGS
 endif
-FLOW_COMMON     := flow/settings.tcl flow/common.tcl $(LAYOUT_SETTINGS)
+# LAYOUT_SCRIPTS lists the scripts that those settings add to the stages
+LAYOUT_SCRIPTS  ?=
+FLOW_COMMON     := flow/settings.tcl flow/common.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SCRIPTS)
 FLOORPLAN_TCL   := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
                    flow/regions.tcl flow/scan_swap.tcl
 SCAN_TCL        := flow/scan_place.tcl flow/scan_stitch.tcl

@@ -308,11 +308,14 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# A release's own steps on the built tree
+foreach script $cts_before_repair_scripts {
+  source $script
+}
+
 # Repair at both corners
 # The macros' inputs need 50 ps of hold at every corner. Routing and
 # extraction move hold by a few picoseconds either way, so it gets a margin.
-set cts_setup_margin 10.0
-set cts_hold_margin 10.0
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin

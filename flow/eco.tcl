@@ -39,8 +39,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin 3.0
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Only new and resized cells move
 set held {}

@@ -72,6 +72,23 @@ foreach inst [$block getInsts] {
   }
   lappend candidates $inst
 }
+
+# Cones kept at their threshold
+if {[llength $leakage_kept_endpoints] > 0} {
+  set kept [dict create]
+  set endpoints [get_pins $leakage_kept_endpoints]
+  foreach cell [get_fanin -to $endpoints -flat -only_cells] {
+    dict set kept [get_full_name $cell] 1
+  }
+  set free {}
+  foreach inst $candidates {
+    if {![dict exists $kept [$inst getName]]} {
+      lappend free $inst
+    }
+  }
+  puts [format "leakage recovery: %d candidates in the kept cones stay" [expr {[llength $candidates] - [llength $free]}]]
+  set candidates $free
+}
 set start_leakage [leakage_mw]
 report_worst_slack -max -digits 1
 puts [format "leakage recovery: %d candidates, leakage %.4f mW" [llength $candidates] $start_leakage]

@@ -46,8 +46,8 @@ report_worst_slack -min -digits 1
 # Repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5.0
-repair_timing -hold -hold_margin 5.0
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

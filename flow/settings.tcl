@@ -95,6 +95,22 @@ set sync_first_stage *.stage1_q*
 set place_density 0.62
 set setup_margin 0.0
 
+# Clock trees: repair margins, and a release's own steps between the tree and repair
+set cts_setup_margin 10.0
+set cts_hold_margin 10.0
+set cts_before_repair_scripts {}
+
+# Routing: repair margins on global routes
+set route_setup_margin 5.0
+set route_hold_margin 5.0
+
+# ECO: repair margins on the routed design
+set eco_setup_margin 0.0
+set eco_hold_margin 3.0
+
+# Leakage recovery: endpoints whose fan-in cones keep their threshold
+set leakage_kept_endpoints {}
+
 # A release's own settings, read last
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
   source $::env(LAYOUT_SETTINGS)
