@@ -184,6 +184,7 @@ include eco/release_1_3.mk
 include eco/gating_bad.mk
 include eco/speed_grade.mk
 include eco/release_1_4.mk
+include tests/grade/grade_tests.mk
 -include eco/grade_measure.mk
 include tb/grade.mk
 include flow/place_spares.mk

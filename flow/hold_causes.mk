@@ -36,8 +36,11 @@ $(HOLD_CAUSES_DIR)/hold_endpoints_%_$(HOLD_CAUSES_CORNER).tsv: flow/hold_causes.
 # which added most of the buffers
 HOLD_CAUSES_CTS_DIR    := $(HOLD_CAUSES_DIR)/cts
 HOLD_CAUSES_CTS_TABLE  := $(HOLD_CAUSES_CTS_DIR)/hold_endpoints_flow_$(HOLD_CAUSES_CORNER).tsv
-HOLD_CAUSES_CTS_MARGIN := $(shell sed -n 's/^set cts_hold_margin //p' flow/cts.tcl)
-HOLD_CAUSES_ECO_MARGIN := $(shell sed -n 's/^repair_timing -hold -hold_margin //p' flow/eco.tcl)
+# The margins of the tree stage and the ECO rounds, as the layout's settings
+# give them, the last setting winning
+HOLD_CAUSES_SETTINGS   ?= flow/settings.tcl
+HOLD_CAUSES_CTS_MARGIN  = $(shell sed -n 's/^set cts_hold_margin //p' $(HOLD_CAUSES_SETTINGS) | tail -1)
+HOLD_CAUSES_ECO_MARGIN  = $(shell sed -n 's/^set eco_hold_margin //p' $(HOLD_CAUSES_SETTINGS) | tail -1)
 
 $(HOLD_CAUSES_CTS_TABLE): flow/hold_causes.tcl $(CONSTRAINTS) FORCE
 	$(call hold_causes_input,$(HOLD_CAUSES_LAYOUT)/cts.odb)
@@ -57,6 +60,7 @@ define hold_causes_run
 endef
 
 hold-causes: $(HOLD_CAUSES_TABLES) $(HOLD_CAUSES_CTS_TABLE) scripts/hold_causes.py scripts/hold_buffers.py
+	@test -n "$(HOLD_CAUSES_CTS_MARGIN)" -a -n "$(HOLD_CAUSES_ECO_MARGIN)" || { echo "no hold margins in $(HOLD_CAUSES_SETTINGS)"; exit 1; }
 	$(call hold_causes_input,$(HOLD_CAUSES_LAYOUT)/final.v)
 	$(call hold_causes_input,$(HOLD_CAUSES_LAYOUT)/scan_chain_order.txt)
 	$(call hold_causes_run,$(HOLD_CAUSES_LAYOUT)/final.v,$(HOLD_CAUSES_DIR)/hold_buffers.tsv,$(HOLD_CAUSES_DIR))

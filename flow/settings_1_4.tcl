@@ -6,3 +6,33 @@
 set egress_cells_excluded {
   *u_egress_fifo.room_q*
 }
+
+# Leakage recovery
+# The table's read-update-write loop and the register file's counters are the two classes whose margin at
+# the grade's clock is thinnest, so their cones keep the threshold that repair gave them.
+set leakage_kept_endpoints {
+  g_table*.u_table.u_macro/*_in*
+  u_regs.enqueue_count_q*/D
+  u_regs.dequeue_count_q*/D
+  u_regs.enqueue_wrap_q*/D
+  u_regs.dequeue_wrap_q*/D
+}
+
+# Clock trees: hold at its cause
+# Macros clocked about 32 ps at SS ahead of the registers that drive them, from at most three buffers
+# up their leaf. Scan chains stitched again by clock arrival. One cell from the ladder at each ingress port
+# register, the smallest that meets the margin. With the causes fixed, the margins only need to cover
+# the change from estimates to extraction.
+set cts_before_repair_scripts [list [file join [file dirname [file normalize [info script]]] hold_at_cause.tcl]]
+set macro_clock_lead_ps 32.0
+set macro_clock_max_levels 3
+set scan_hop_tolerance_ps 1.0
+set ingress_hold_ladder {
+  HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
+  HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R
+}
+set cts_hold_margin 5.0
+
+# Routing and ECO: no hold margin beyond what the final check needs
+set route_hold_margin 0.0
+set eco_hold_margin 2.0

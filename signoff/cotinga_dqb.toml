@@ -1,5 +1,5 @@
 # Release 1.0
-include = ["signoff/cotinga_dqb.limits.toml", "signoff/cotinga_dqb_common.toml"]
+include = ["signoff/cotinga_dqb.limits.toml", "signoff/cotinga_dqb_common.toml", "signoff/cotinga_dqb_modes.toml"]
 design = "design.json"
 
 [files]

@@ -1,7 +1,7 @@
 # Release 1.3: release 1.2's design with clock gates on its low-duty
 # register groups, in a layout of its own that a chip takes in 1.2's place.
 # Its recorded rows go under its own name, beside 1.2's.
-include = ["signoff/cotinga_dqb.limits.toml", "signoff/cotinga_dqb_common.toml"]
+include = ["signoff/cotinga_dqb.limits.toml", "signoff/cotinga_dqb_common.toml", "signoff/cotinga_dqb_modes.toml"]
 name = "cotinga_dqb_1_3"
 design = "eco/design_1_3.json"
 

@@ -1,18 +1,5 @@
-# Sign-off settings of both releases: modes, macros, scan, crossings and
-# structure
-
-# Modes, functional first
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
+# Sign-off settings of every release: macros, scan, crossings and structure.
+# Each release names its modes, since the core period is a variable of them.
 
 # Macros, with our own models of their LEF pins
 [[macro]]
