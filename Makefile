@@ -45,15 +45,16 @@ ifneq ($(LAYOUT_SETTINGS),)
 export LAYOUT_SETTINGS
 endif
 # LAYOUT_SCRIPTS lists the scripts that those settings add to the stages
+# from the clock trees on
 LAYOUT_SCRIPTS  ?=
-FLOW_COMMON     := flow/settings.tcl flow/common.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SCRIPTS)
+FLOW_COMMON     := flow/settings.tcl flow/common.tcl $(LAYOUT_SETTINGS)
 FLOORPLAN_TCL   := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
                    flow/regions.tcl flow/scan_swap.tcl
 SCAN_TCL        := flow/scan_place.tcl flow/scan_stitch.tcl
 PLACE_TCL       := flow/place.tcl
 REPORT_TCL      := flow/report.tcl flow/summary.tcl flow/congestion.tcl
 
-.PHONY: all synth floorplan scan place reports image congestion check-floorplan signoff signoff-1.2 signoff-1.1 signoff-1.0 check-floorplan-final \
+.PHONY: all synth floorplan scan place reports image congestion check-floorplan signoff signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 check-floorplan-final \
         check-floorplan-bad model bench clean FORCE
 .DELETE_ON_ERROR:
 
@@ -204,22 +205,31 @@ bench:
 	@echo "tb/bench.mk is missing"; exit 1
 endif
 
-# Whole sign-off of release 1.3: its layout to GDS with the hand-off views,
-# release 1.2's final layout and resynthesized netlist that its [frozen] and
-# equiv checks read (built in order: each 1.2 stage reads the one before), the project's own checks of the targets that the
-# command does not measure, the sign-off command, and last the timing
-# reports on the sign-off run's parasitics. signoff-1.2, signoff-1.1 and
-# signoff-1.0 repeat the earlier releases' own.
+# Whole sign-off of the two current releases, 1.3 for the base grade and
+# 1.4 for the speed grade: each layout to GDS with its hand-off views, the
+# earlier releases' final layouts and the resynthesized 1.2 netlist that the
+# [frozen] and equiv checks read (built in order: each stage reads the one
+# before), the project's own checks of the targets that the command does not
+# measure, the sign-off command, and last the timing reports on the sign-off
+# run's parasitics. signoff-1.2, signoff-1.1 and signoff-1.0 repeat the
+# earlier releases' own.
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_JOBS  ?= 4
 # --record writes the run's figures to runs/signoff.csv; --release applies
 # the release bars
 SIGNOFF_FLAGS ?=
 
-signoff: gds eco-gds spare-gds rel12-gds rel12-synth rel13-pin-check rel13-gds rel13-handoff \
-         rel13-clock-report rel13-checks occ-pulse
+signoff: signoff-1.3 signoff-1.4
+
+signoff-1.3: gds eco-gds spare-gds rel12-gds rel12-synth rel13-pin-check rel13-gds rel13-handoff \
+             rel13-clock-report rel13-checks occ-pulse
 	signoff run $(REL13_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REL13_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory rel13-signoff-timing REL13_SIGNOFF_OUT=$(REL13_SIGNOFF_OUT)
+
+# Release 1.4 after 1.3, whose final layout its [frozen] check reads
+signoff-1.4: signoff-1.3 rel14-gds rel14-handoff rel14-clock-report rel14-checks
+	signoff run $(REL14_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REL14_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory rel14-signoff-timing REL14_SIGNOFF_OUT=$(REL14_SIGNOFF_OUT)
 
 signoff-1.2: gds eco-gds spare-gds rel12-gds rel12-synth spare-frozen-check rel12-frozen-check \
              rel12-handoff rel12-clock-report rel12-checks occ-pulse

@@ -3,62 +3,34 @@
 # path class beside release 1.3's own placement. Nothing here is released.
 
 GRADE_CORE_PERIOD_PS   := $(shell $(PYTHON) -c 'print(round($(GRADE_CORE_PERIOD_NS) * 1000, 1))')
-GRADE_CONSTRAINTS      := $(GRADE_DIR)/constraints
-GRADE_CONSTRAINT_FILES := $(addprefix $(GRADE_CONSTRAINTS)/,$(notdir $(wildcard constraints/*.sdc constraints/*.tcl)))
 GRADE_TIMING           := $(GRADE_DIR)/timing
 
-.PHONY: grade-constraints grade-constraints-bad grade-synth grade-place grade-timing
-
-# Constraint copies at the grade's core period
-$(GRADE_CONSTRAINTS)/substitutions.txt: scripts/grade_constraints.py $(wildcard constraints/*.sdc constraints/*.tcl)
-	rm -rf $(GRADE_CONSTRAINTS)
-	$(PYTHON) scripts/grade_constraints.py --source constraints --out $(GRADE_CONSTRAINTS) \
-	  --period $(GRADE_CORE_PERIOD_PS)
-
-grade-constraints: $(GRADE_CONSTRAINTS)/substitutions.txt
-
-# Two bad sources: a crossing bound of one core period left out, and a use
-# of the period that no rule knows. The script must refuse both.
-GRADE_BAD_DIR := $(GRADE_DIR)/constraints_bad
-
-grade-constraints-bad:
-	rm -rf $(GRADE_BAD_DIR)
-	mkdir -p $(GRADE_BAD_DIR)/missing $(GRADE_BAD_DIR)/unknown
-	cp constraints/*.sdc constraints/*.tcl $(GRADE_BAD_DIR)/missing/
-	cp constraints/*.sdc constraints/*.tcl $(GRADE_BAD_DIR)/unknown/
-	sed -i '/-from \[get_clocks clk_tx\] -to \[get_clocks clk_core\]/d' $(GRADE_BAD_DIR)/missing/fast_crossings.tcl
-	echo 'set_input_delay 1071.7 -clock clk_core [get_ports scan_en]' >> $(GRADE_BAD_DIR)/unknown/func.sdc
-	! $(PYTHON) scripts/grade_constraints.py --source $(GRADE_BAD_DIR)/missing \
-	  --out $(GRADE_BAD_DIR)/out --period $(GRADE_CORE_PERIOD_PS)
-	! $(PYTHON) scripts/grade_constraints.py --source $(GRADE_BAD_DIR)/unknown \
-	  --out $(GRADE_BAD_DIR)/out --period $(GRADE_CORE_PERIOD_PS)
-	test ! -e $(GRADE_BAD_DIR)/out
+.PHONY: grade-synth grade-place grade-timing
 
 # The flow's own targets on the grade's sources, build folder and constraints
 GRADE_FLOW = SYNTH_PARAMETERS=CORE_CYCLES_PER_US_X100=$(GRADE_CYCLES_PER_US_X100) \
              $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL)" \
-             FLOW_SDC=$(GRADE_CONSTRAINTS)/flow.sdc CONSTRAINTS="$(GRADE_CONSTRAINT_FILES)" \
-             PIN_SOURCE_DEF=$(REL13_PINS)
+             PIN_SOURCE_DEF=$(REL13_PINS) CORE_PERIOD_PS=$(GRADE_CORE_PERIOD_PS)
 
-grade-synth: grade-source grade-constraints
+grade-synth: grade-source
 	$(GRADE_FLOW) synth
 
-grade-place: grade-source grade-constraints
+grade-place: grade-source
 	$(GRADE_FLOW) $(GRADE_DIR)/place.odb $(GRADE_DIR)/reports/summary.txt
 
 # Setup at SS on both placements, each at its own core period, one table of
 # endpoints per mode, then the classes. Release 1.3's placement is read as
 # it stands and never rebuilt here.
 GRADE_BASE_DB ?= $(REL13_DIR)/place.odb
-GRADE_BASE_PERIOD_PS := $(shell sed -n 's/^create_clock -name clk_core -period \([0-9.]*\) .*/\1/p' constraints/func.sdc)
+GRADE_BASE_PERIOD_PS := $(shell sed -n 's/^    set core_period \([0-9.]*\)$$/\1/p' constraints/core_clock.tcl)
 
-$(GRADE_TIMING)/grade/%.tsv: $(GRADE_DIR)/place.odb $(GRADE_CONSTRAINTS)/substitutions.txt flow/endpoint_slacks.tcl
+$(GRADE_TIMING)/grade/%.tsv: $(GRADE_DIR)/place.odb $(CONSTRAINTS) flow/endpoint_slacks.tcl
 	@mkdir -p $(@D)
-	STAGE_DB=$(GRADE_DIR)/place.odb MODE=$* MODE_SDC=$(GRADE_CONSTRAINTS)/$*.sdc ENDPOINT_TABLE=$@.new \
+	STAGE_DB=$(GRADE_DIR)/place.odb MODE=$* MODE_SDC=constraints/$*.sdc ENDPOINT_TABLE=$@.new CORE_PERIOD_PS=$(GRADE_CORE_PERIOD_PS) \
 	  $(call run_pnr,flow/endpoint_slacks.tcl,$(@D)/$*.log)
 	mv $@.new $@
 
-$(GRADE_TIMING)/1.3/%.tsv: $(wildcard $(GRADE_BASE_DB)) constraints/%.sdc flow/endpoint_slacks.tcl
+$(GRADE_TIMING)/1.3/%.tsv: $(wildcard $(GRADE_BASE_DB)) $(CONSTRAINTS) flow/endpoint_slacks.tcl
 	@test -f $(GRADE_BASE_DB) || { echo "$(GRADE_BASE_DB) is missing: place release 1.3 first"; exit 1; }
 	@mkdir -p $(@D)
 	STAGE_DB=$(GRADE_BASE_DB) MODE=$* MODE_SDC=constraints/$*.sdc ENDPOINT_TABLE=$@.new \
@@ -70,8 +42,8 @@ $(GRADE_TIMING)/1.3/%.tsv: $(wildcard $(GRADE_BASE_DB)) constraints/%.sdc flow/e
 GRADE_BASE_FINAL_DB    ?= $(REL13_DIR)/final.odb
 GRADE_BASE_PARASITICS  ?= $(REL13_SIGNOFF_OUT)/parasitics/SS.spef
 
-$(GRADE_TIMING)/1.3_final/%.tsv: $(wildcard $(GRADE_BASE_FINAL_DB) $(GRADE_BASE_PARASITICS)) constraints/%.sdc \
-                                 flow/endpoint_slacks.tcl
+$(GRADE_TIMING)/1.3_final/%.tsv: $(wildcard $(GRADE_BASE_FINAL_DB) $(GRADE_BASE_PARASITICS)) \
+                                 $(CONSTRAINTS) flow/endpoint_slacks.tcl
 	@test -f $(GRADE_BASE_FINAL_DB) || { echo "$(GRADE_BASE_FINAL_DB) is missing: run make rel13-gds first"; exit 1; }
 	@test -s $(GRADE_BASE_PARASITICS) || { echo "$(GRADE_BASE_PARASITICS) is missing: run make signoff first"; exit 1; }
 	@mkdir -p $(@D)

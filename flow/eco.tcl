@@ -41,6 +41,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+foreach script $eco_after_repair_scripts {
+  source $script
+}
 
 # Only new and resized cells move
 set held {}

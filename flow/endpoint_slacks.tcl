@@ -13,16 +13,27 @@ read_db $::env(STAGE_DB)
 # A stage with its clock trees comes with extracted parasitics, which are
 # read ahead of the constraints so that the port budgets take their
 # reference from the propagated arrivals
-set extracted [info exists ::env(PARASITICS)]
+# A stage with its trees but no routing can be timed on global routes
+# instead (PARASITICS=global_route)
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
+set extracted [expr {$parasitics ni {placement global_route}}]
 if {$extracted} {
   set ::clock_tree_built 1
-  read_spef $::env(PARASITICS)
+  read_spef $parasitics
+} elseif {$parasitics eq "global_route"} {
+  set ::clock_tree_built 1
 }
 read_sdc $::env(MODE_SDC)
 time_gated_registers $mode
 source $platform_dir/setRC.tcl
 if {$extracted} {
   set_propagated_clock [all_clocks]
+} elseif {$parasitics eq "global_route"} {
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  set_route_layer_adjustments
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

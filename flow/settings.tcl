@@ -107,6 +107,7 @@ set route_hold_margin 5.0
 # ECO: repair margins on the routed design
 set eco_setup_margin 0.0
 set eco_hold_margin 3.0
+set eco_after_repair_scripts {}
 
 # Leakage recovery: endpoints whose fan-in cones keep their threshold
 set leakage_kept_endpoints {}

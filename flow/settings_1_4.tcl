@@ -33,6 +33,11 @@ set ingress_hold_ladder {
 }
 set cts_hold_margin 5.0
 
-# Routing and ECO: no hold margin beyond what the final check needs
-set route_hold_margin 0.0
+# Routing and ECO: no hold margin beyond what the final check needs. On global routes, a margin just under
+# zero stops the repair from padding ends that already meet hold, and the ECO rounds on extracted parasitics
+# mend what routing left.
+set route_hold_margin -0.5
 set eco_hold_margin 2.0
+
+# ECO: ingress hold cells taken to a lower threshold where their register misses setup
+set eco_after_repair_scripts [list [file join [file dirname [file normalize [info script]]] ingress_hold_eco.tcl]]

@@ -66,7 +66,8 @@ def is_output(pin):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="final netlist (Verilog)")
-    parser.add_argument("--prefix", default="hold", help="name prefix of the hold-repair buffers")
+    parser.add_argument("--prefix", default="hold",
+                        help="name prefix of the hold-repair buffers; PREFIX_ingressN names an ingress hold cell")
     parser.add_argument("--out", required=True, help="TSV, one row per buffer")
     parser.add_argument("--summary", required=True, help="TSV, one row per class")
     parser.add_argument("--cone-depth", type=int, default=40, help="cells walked back from an endpoint")
@@ -83,7 +84,7 @@ def main():
                 loads[net].append((name, pin))
 
     holds = sorted(name for name, (master, _) in instances.items()
-                   if re.fullmatch(re.escape(args.prefix) + r"\d+", name))
+                   if re.fullmatch(re.escape(args.prefix) + r"(_ingress)?\d+", name))
     masters = collections.Counter(instances[name][0] for name in holds)
     strays = [name for name in holds if not REPEATER.match(instances[name][0])]
     if not holds:

@@ -49,7 +49,7 @@ def is_output(master, pin):
 
 
 def hold_names(path):
-    pattern = re.compile(r"^\s*\S+\s+\\?(hold\d+)\s*\(", re.M)
+    pattern = re.compile(r"^\s*\S+\s+\\?(hold(?:_ingress)?\d+)\s*\(", re.M)
     return set(pattern.findall(open(path).read()))
 
 
@@ -98,7 +98,7 @@ class Design:
             cell, _ = self.driver[net]
             if not PASS_THROUGH.match(self.master(cell)):
                 break
-            if re.fullmatch(r"hold\d+", cell):
+            if re.fullmatch(r"hold(?:_ingress)?\d+", cell):
                 found.append(cell)
             net = self.instances[cell][1].get("A", "")
         return found
@@ -233,7 +233,7 @@ def main():
     args = parser.parse_args()
 
     design = Design(args.netlist)
-    holds = sorted((name for name in design.instances if re.fullmatch(r"hold\d+", name)),
+    holds = sorted((name for name in design.instances if re.fullmatch(r"hold(?:_ingress)?\d+", name)),
                    key=lambda name: int(name[4:]))
     if not holds:
         raise SystemExit(f"no hold buffers in {args.netlist}")
