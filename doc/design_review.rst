@@ -11,7 +11,8 @@ found the four holes in the contract of rows 16 to 19. Rows 20 to 22 are
 the risks of the XOFF hysteresis that release 1.1 adds, and rows 23 to 27
 those of XOFF_FORCE and the spare cells in release 1.2. A review of the
 release 1.3 plan, clock gating for power, gave rows 28 to 32, and its
-implementation the risks of rows 33 to 36. Every fix below is part of the
+implementation the risks of rows 33 to 36. A review of the release 1.4
+plan, the speed grade at 1,088.64 MHz, gave rows 37 to 44. Every fix below is part of the
 specification. The last column names the testbench run (by its ``test=``
 plusarg), the Murphi models (``make model``), a project check (its
 ``make`` target) or the run record (``runs/``) that covers the case, and
@@ -466,6 +467,76 @@ specification*, section Verification.
      - The layout moves lockup latches from a gate to the gate's input;
        they are clocked only in shift, where every gate is open
      - run 22 (clock report), scan shift on the final netlist
+   * - 37
+     - Release 1.4: a room flag registered from both counts of the cycle
+       before misses that cycle's write. With ``txC_tready`` low and 15
+       entries taken, a beat written in cycle n-1 leaves the flag for
+       cycle n showing room, the 17th beat overwrites the oldest unread
+       entry, and the writer laps the reader
+     - high
+     - The flag is computed in the cycle before from the write count after
+       that cycle's write and the synchronized read count, and shows room
+       while fewer than 16 entries are taken
+     - ``make egress-room-proof`` (its bad copy takes the older write
+       count and fails), test=stalled_framer of the grade's second bench
+       (``make grade-tests-bad``, fifo_room), the locked bench's runs on the
+       grade's RTL and netlists (run 26)
+   * - 38
+     - Release 1.4: "no logic between a pin and its flop" would remove the
+       core reset gate on ``in_tready``, so a transfer could complete into
+       logic in reset and the traffic manager would count a cell that the
+       block drops
+     - high
+     - ``in_tready`` stays as in release 1.3, a flop and the core reset
+       gate beside its pin
+     - test=resets_core and test=resets_tx_cfg on the grade's RTL and
+       netlists (run 26); the ``in_tready`` class of run 26's timing table
+   * - 39
+     - Release 1.4: a scan hop from an early leaf or gate to a later one
+       needs more hold than its path gives, and the plan allowed that
+       direction
+     - medium
+     - After the tree, chains visit leaves and gates in falling order of
+       clock arrival
+     - scan class of the grade's hold cells (``make rel14-hold-causes``,
+       run 26)
+   * - 40
+     - Release 1.4: an ingress hold cell sized for 11 ps misses hold by
+       some 27 ps if the port flops are clocked at the mean arrival
+     - medium
+     - The port flops keep release 1.3's early clock, and one cell sized
+       for the remaining need at FF goes at each input
+     - sign-off slack and clocks of the grade, and its input class of hold
+       cells (run 26)
+   * - 41
+     - Release 1.4: the early macro clock rested on release 1.3's setup at
+       1,071.7 ps
+     - low
+     - The macros are clocked about 32 ps at SS ahead of their drivers,
+       within the grade's own forecast for the macro inputs
+     - ``make rel14-class-timing``, link and table memories class (run 26)
+   * - 42
+     - Release 1.4: the macros' power of the specification is that at
+       933.12 MHz and rises with the clock
+     - low
+     - The grade's limits take 7/6 of it for static IR drop
+     - sign-off ir and power checks of the grade (run 26)
+   * - 43
+     - Release 1.4: release 1.3's loss from placement to sign-off includes
+       leakage recovery, which the table loop's and the counters' forecasts
+       inherit
+     - low
+     - Leakage recovery leaves the cones of the table macros' inputs and
+       of the counters at their threshold
+     - ``leakage_kept_endpoints`` in ``flow/settings_1_4.tcl``, class
+       table of run 26
+   * - 44
+     - Release 1.4: hold was named at FF only, and the pulse check at the
+       grade's period for both controllers
+     - low
+     - Hold at SS and FF in every mode; clk_tx's pulses stay at 1,607.5 ps
+     - sign-off slack of the grade, ``make rel14-checks`` (capture pulses
+       on the final netlist, run 26)
 
 The review of the budgets found no fault in the boundary budgets (ingress
 343 ps, egress 920 ps), the SRAM read paths at SS, hold at FF, the grid's

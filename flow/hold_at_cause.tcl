@@ -236,17 +236,21 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lappend ordered_segments $ordered
   }
 
-  # no chain ends on a synchronizer's first stage
-  set last_segment [lindex $ordered_segments end]
-  set last [expr {[llength $last_segment] - 1}]
-  while {$last > 0 && [string match $sync_first_stage [[lindex $last_segment $last] getName]]} {
-    incr last -1
+  # no chain, and no domain segment ahead of a lockup latch, ends on a
+  # synchronizer's first stage
+  set fixed_segments {}
+  foreach segment $ordered_segments {
+    set last [expr {[llength $segment] - 1}]
+    while {$last > 0 && [string match $sync_first_stage [[lindex $segment $last] getName]]} {
+      incr last -1
+    }
+    if {$last != [llength $segment] - 1} {
+      set moved [lindex $segment $last]
+      set segment [concat [lreplace $segment $last $last] [list $moved]]
+    }
+    lappend fixed_segments $segment
   }
-  if {$last != [llength $last_segment] - 1} {
-    set moved [lindex $last_segment $last]
-    set last_segment [concat [lreplace $last_segment $last $last] [list $moved]]
-    set ordered_segments [lreplace $ordered_segments end end $last_segment]
-  }
+  set ordered_segments $fixed_segments
 
   # stitch again
   set previous_net [[$block findBTerm scan_in\[$chain\]] getNet]
