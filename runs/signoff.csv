@@ -30,6 +30,21 @@ cotinga_dqb_1_3,standard_cell_power_mw,7.11481
 cotinga_dqb_1_3,synth_cells,45727
 cotinga_dqb_1_3,timed_endpoints,76378
 cotinga_dqb_1_3,wire_length_um,578447
+cotinga_dqb_1_4,bench_ingress_latency_cycles,11
+cotinga_dqb_1_4,bench_line_rate_pct,100
+cotinga_dqb_1_4,cell_area_um2,6970.14
+cotinga_dqb_1_4,core_area_um2,38881.2
+cotinga_dqb_1_4,die_area_um2,40604.7
+cotinga_dqb_1_4,excepted_endpoints,22494
+cotinga_dqb_1_4,exceptions,29
+cotinga_dqb_1_4,hold_slack_ns,0.005738
+cotinga_dqb_1_4,max_delays_ns,5.9186
+cotinga_dqb_1_4,period_ns,0.9186
+cotinga_dqb_1_4,power_mw,64.7448
+cotinga_dqb_1_4,setup_slack_ns,0.006061
+cotinga_dqb_1_4,synth_cells,35343
+cotinga_dqb_1_4,timed_endpoints,76521
+cotinga_dqb_1_4,wire_length_um,578508
 cotinga_dqb_spares,bench_ingress_latency_cycles,11
 cotinga_dqb_spares,bench_line_rate_pct,100
 cotinga_dqb_spares,cell_area_um2,8022.05
