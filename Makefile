@@ -194,6 +194,7 @@ include flow/hold_causes.mk
 include flow/pictures.mk
 include flow/macro_margin.mk
 include formal/formal.mk
+include formal/egress_room.mk
 -include tools/equivalence.mk
 -include ci.mk
 -include tb/netlist.mk

@@ -35,9 +35,10 @@ ci-signoff:
 	$(MAKE) --no-print-directory rel13-source rel12-cases-check eco-cases-check
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci
 
-# Synthesis, floorplan, scan, placement and spare cells of release 1.3
+# Synthesis, floorplan, scan, placement and spare cells of releases 1.3 and
+# 1.4, and the constraint files at the base period against 1.3's own
 ci-place:
-	$(MAKE) --no-print-directory rel13-place
+	$(MAKE) --no-print-directory rel13-place rel14-place constraints-base-check
 
 # Floorplan and scan settings held to the placed design
 ci-floorplan:
@@ -47,10 +48,11 @@ ci-floorplan:
 ci-equivalence:
 	$(REL13_FLOW) equivalence EQUIVALENCE_RTL="$(REL13_RTL)"
 
-# The speed grade's sources: equal to 1.3 at the default tick, the whole
-# bench at the grade's clock, and the proof that the FIFO clears agree
+# The speed grade: its tick equal to 1.3's at the default, the locked bench
+# and the second bench on release 1.4's RTL at 918.6 ps, the proof of its
+# FIFO room flag, and the proof that the FIFO clears agree
 ci-grade:
-	$(MAKE) --no-print-directory core-tick-proof grade-bench fifo-cleared-proof
+	$(MAKE) --no-print-directory core-tick-proof rel14-bench grade-tests egress-room-proof fifo-cleared-proof
 
 # Constraints of every mode on the placed design
 ci-early:

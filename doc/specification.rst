@@ -1270,8 +1270,13 @@ cycles of initialization that follow a core reset.
        (3 *T*\ :sub:`cfg`) and withdraw its request (1 *T*\ :sub:`cfg`)
        before the core can accept a request again, or the core would take
        the same access a second time. The clear request of the FIFOs is
-       set in the first reset cycle and held until the echo, which needs
-       nothing more
+       set in the first reset cycle and held until the echo. The reset
+       must also last four rounds of a core edge followed by a tx edge,
+       which the proof of the FIFO's room flag found: a core reset of one
+       cycle that lands while the core waits for an earlier echo to fall
+       lets the core take the old echo as the answer, and the two sides
+       then leave the clear out of step, with beats lost and entries read
+       that were never written
      - 4 *T*\ :sub:`cfg` = 32 ns
    * - ``rst_cfg_n``
      - The cfg side drops its request in the first reset cycle. The core
@@ -1581,6 +1586,32 @@ the tuning-time check catches a block left at 933.12 under that clock. The
 netlist and four-state benches take ``+period_ns`` as well
 (``CORE_PERIOD_NS`` in make).
 
+Release 1.4's design description (``eco/design_1_4.json``) runs exactly
+these runs on its own sources, each with ``+core_cycles_per_us=1088.64``,
+and sign-off adds its period of 0.9186 ns (``make rel14-bench`` runs them
+the same way). A second bench, ``tests/grade/cotinga_dqb_grade_tb.sv``,
+tests the grade's new logic, and the grade's sign-off configuration lists
+it as an extra bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it does
+   * - stalled_framer
+     - One ONU's framer holds ``txC_tready`` low while its queue holds more
+       than the FIFO takes, at clk_tx periods of 1.6077, 0.6917 and
+       1.0123 ns. DEQUEUE_COUNT must stay still while the framer stalls,
+       single-cycle readies must each let exactly one more cell out, and
+       after an irregular, seeded release every beat must leave exactly
+       once and in order
+   * - count_strobes
+     - ENQUEUE_COUNT and each DEQUEUE_COUNT after a known workload, then
+       a core reset with its pin falling in each cycle from two before to
+       14 after a transfer: every count must read 0 after it, and the
+       cells taken before it must leave as a prefix of what was buffered
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82
@@ -1884,3 +1915,23 @@ been held for one core edge, three tx edges and two core edges. The proof
 models each synchronizer as two flops, so in silicon two channels could
 pulse a few cycles apart. The design reads only its own channel's bit, so
 this does not affect it.
+
+Release 1.4's registered room flag has a proof of its own (``make
+egress-room-proof``, ``formal/egress_room.sby``). On the grade's
+``dqb_egress_fifo`` alone, with both clocks free so that every clock ratio
+is covered, it shows by k-induction that no write loads an entry that holds
+an unread beat or while the tx side sees a clear request, and that no read
+takes an entry that has not been written since it was last read. A shadow
+bit per entry tracks the beats, and the beats left unread at a clear are
+dropped when the tx side sees the request, as *Clear handshake* says. The
+proof starts from any state after a first reset of both sides, holds
+``scan_en`` at 0, lets ``write_valid`` rise only with ``write_ready`` as
+the prefetch drives it, and leaves the beat, ``read_ready``,
+``port_accept`` and ``rst_tx_n`` free. A later core reset must last at
+least four rounds of a core edge followed by a tx edge: with three the
+proof fails on a real trace (see *Resets*, section Minimum length). A copy
+whose flag takes the write count before the cycle's write fails it at step
+59, where the 17th write lands on the oldest unread beat (``make
+egress-room-proof-bad``). The proof models each synchronizer as two ideal
+flops and leaves out beat values and order, the counts for the migration,
+``cleared`` and the test modes, which the benches cover.

@@ -125,13 +125,13 @@ $(REL14_TIMING)/global_route/%.tsv: $(REL14_DIR)/cts.odb flow/endpoint_slacks.tc
 $(REL14_TIMING)/final/%.tsv: $(REL14_DIR)/final.odb flow/endpoint_slacks.tcl $(CONSTRAINTS) FORCE
 	$(call rel14_endpoints,$<,$(REL14_FINAL_PARASITICS),$*,$@)
 
-REL14_TIMING_TABLES := $(foreach stage,placed global_route final,$(foreach mode,$(MODES),$(REL14_TIMING)/$(stage)/$(mode).tsv)) \
-                       $(foreach stage,1.3 1.3_final,$(foreach mode,$(MODES),$(GRADE_TIMING)/$(stage)/$(mode).tsv))
+REL14_TIMING_TABLES  = $(foreach stage,placed global_route final,$(foreach mode,$(MODES),$(REL14_TIMING)/$(stage)/$(mode).tsv)) \
+                       $(foreach stage,1.3 1.3_final,$(foreach mode,$(MODES),$(GRADE_DIR)/timing/$(stage)/$(mode).tsv))
 
 .PHONY: rel14-class-timing
 
 rel14-class-timing: $(REL14_TIMING_TABLES) scripts/class_timing.py
-	$(PYTHON) scripts/class_timing.py --stage 1.3_placed=$(GRADE_TIMING)/1.3 --stage 1.3_final=$(GRADE_TIMING)/1.3_final \
+	$(PYTHON) scripts/class_timing.py --stage 1.3_placed=$(GRADE_DIR)/timing/1.3 --stage 1.3_final=$(GRADE_DIR)/timing/1.3_final \
 	  --stage 1.4_placed=$(REL14_TIMING)/placed --stage 1.4_global_route=$(REL14_TIMING)/global_route \
 	  --stage 1.4_final=$(REL14_TIMING)/final --base-placed 1.3_placed --base-final 1.3_final \
 	  --forecast-from 1.4_placed --forecast-from 1.4_global_route --tsv $(REL14_TIMING)/class_timing.tsv

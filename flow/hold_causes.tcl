@@ -133,7 +133,7 @@ proc endpoint_row {end} {
       continue
     }
     set inst_name [get_name [get_property $pin instance]]
-    if {![regexp {^hold\d+$} $inst_name]} {
+    if {![regexp {^hold(_ingress)?\d+$} $inst_name]} {
       continue
     }
     set arrival [sta::time_sta_ui [$point arrival]]

@@ -234,7 +234,7 @@ def main():
 
     design = Design(args.netlist)
     holds = sorted((name for name in design.instances if re.fullmatch(r"hold(?:_ingress)?\d+", name)),
-                   key=lambda name: int(name[4:]))
+                   key=lambda name: (name.startswith("hold_"), int(re.sub(r"\D", "", name))))
     if not holds:
         raise SystemExit(f"no hold buffers in {args.netlist}")
     classes = read_tsv(args.classes, key="buffer")
