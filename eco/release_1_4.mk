@@ -174,3 +174,5 @@ rel14-hold-causes: rel14-gds
 # Pictures of the 1.4 layout at release 1.0's scale
 rel14-pictures: rel14-gds
 	$(MAKE) --no-print-directory pictures PICTURE_DEF=$(REL14_DIR)/final.def PICTURE_DIR=$(REL14_REPORTS)/pictures
+
+handoff: rel14-handoff
