@@ -18,6 +18,9 @@ one core period go to 918.6 ps, the setup uncertainty to 27.6 ps (3%),
 and the ingress keeps 697 ps each way, so 221.6 ps stay in the block. OCV
 stays at 5%. The script stops on a use of 1071.7 that it has no rule for,
 and on a rule that finds nothing (``make grade-constraints-bad``).
+Since run 26 the constraint files take the core period as a variable of
+the mode, and ``make grade-timing`` uses them directly; the script and its
+bad target are gone.
 
 The grade placed at 38,911 cells (1.3: 38,762), 51.3% utilization and 3.5%
 SLVT (1.3: 1.3%). Its placed netlist is proved equal to the grade RTL at
@@ -271,7 +274,7 @@ The other 1,241 only buy margin, 644 of them added at routing.
 * Input ports. Not skew: the first registers are clocked before the
   reference pin. The minimum input delay of zero is referred to the early
   arrival with no reconvergence credit, against the capture's late
-  arrival, which leaves 23.9 ps of OCV against a path of about 19 ps, so
+  arrival, which leaves 23.8 ps of OCV against a path of 21.3 ps, so
   each in_tdata, in_tkeep and in_tuser bit has two buffers. Fix: a
   realistic minimum input delay from the traffic manager's clock-to-output
   in the specification, or port flops clocked about 25 ps early, which the

@@ -226,3 +226,12 @@ slow corner in the modes named, in ps. Area is standard cells and taps.
      - 1 over the adjusted capacity, with free tracks
      - 0
      - 7,213
+   * - 26 speed grade layout
+     - release 1.4 at 918.6 ps, five layouts, hold at its cause, SIGNOFF
+       PASS with ``--record``
+     - +6.1 (SS, func and capture)
+     - 0
+     - +5.7 (FF)
+     - 4 over the adjusted capacity at global route, with free tracks
+     - 0
+     - 6,970
