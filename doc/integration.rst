@@ -171,6 +171,64 @@ at the port registers and the budgets of the sections below are 1.2's
 unless a table names run 22.
 
 
+Release 1.4, the speed grade
+============================
+
+Release 1.4 is release 1.3's function with clk_core at 1,088.64 MHz
+(7 x 155.52 MHz, 918.6 ps), for a chip whose core PLL runs faster. Its
+ports, pins, pin order, outline, register map and ID (0x0DB0_0102) are
+1.3's, so a chip takes either grade in the same place, and its sign-off
+keeps 1.3's ports, pin shapes, pin order and outline. clk_tx, clk_cfg and
+scan_clk are unchanged. The differences a chip sees:
+
+* The 1 us tick of the migration controller counts 1,088.64 core cycles
+  (top parameter ``CORE_CYCLES_PER_US_X100`` = 108,864), so tuning times
+  stay in microseconds. The grade must not run at 933.12 MHz, and release
+  1.3 must not run at the grade's clock.
+* ENQUEUE_COUNT and DEQUEUE_COUNT step one core cycle after their event.
+* The source constraint files need ``CORE_PERIOD_PS`` set to 918.6 (a Tcl
+  or environment variable). Without it they give release 1.3's 1,071.7 ps.
+  The written constraints of the hand-off are resolved at 918.6 ps and need
+  nothing.
+
+The port budgets are those of the tables below in every mode. The
+traffic manager's side of the ingress keeps 697 ps each way, so the block
+keeps 221.6 ps of the core period, 194 ps after the 27.6 ps of setup
+uncertainty. The bounds of one core period (resets and ``scan_en`` in
+func, the crossings) are 918.6 ps.
+
+.. table:: Release 1.4, late clock arrival at the port registers, func and capture, run 26, ps
+
+   ========  ======  =====  ==============  ==========================
+   Clock     Corner  Mean   Range           Padding to a 350 ps spine
+   ========  ======  =====  ==============  ==========================
+   clk_core  SS      291.0  284.9 to 297.1  59
+   clk_core  FF      183.0  179.2 to 188.8  about 37, scaled from SS
+   clk_tx    SS      292.5  291.1 to 294.0  57
+   clk_tx    FF      171.2  169.6 to 173.0  about 33, scaled from SS
+   ========  ======  =====  ==============  ==========================
+
+The ingress port registers are the 299 flops that take ``in_*``, and the
+clk_tx figures are the framers' output registers. Whole trees reach every
+sink by 306.6 ps (clk_core) and 318.0 ps (clk_tx, in shift) at SS with at
+most 44.1 ps of skew, and the macros' clock pins arrive 259 to 271 ps, ahead
+of the registers that drive them. Each ingress input has one hold cell in
+front of its register, so an input that arrives earlier than the minimum
+delay of 0 has no margin beyond the block's own.
+
+On the workload at SS the block takes 64.75 mW, of which 56.62 mW is the
+macros' estimate at 7/6 of the specification's figures, 8.12 mW the
+standard cells and 1.478 mW leakage. Static IR drop is 1.09% (6.86 mV)
+with the same M7 supply pins as release 1.3 (run 26).
+
+The timing views, netlist, GDS, SPEF and spare map of release 1.4 are in
+``build/cotinga_dqb_1_4/handoff`` (``make rel14-handoff``), with every
+timing model at 918.6 ps. The resets keep the specification's minimum of
+200 ns. A core reset must in any case last four rounds of a clk_core edge
+followed by a clk_tx edge, about 6.5 ns (*Cotinga-DQB specification*,
+section Minimum length), which the 200 ns covers many times over.
+
+
 Clocks
 ======
 
