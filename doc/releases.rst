@@ -10,8 +10,9 @@ values. Two of its margins are now derived from them and moved slightly
 (the resume margin of one tick plus 100 ns is 1,100.02 ns, and the pause
 timeout of 187 core cycles is 200.4 ns). Each later change is a patch in ``eco/`` that ``make``
 applies to a copy of those sources. The layouts of releases 1.1 and 1.2
-are ECOs on the layout before them, and release 1.3 is a new layout with
-1.2's pins, so building a later release never changes an earlier one. In run 20 a clean build of release 1.2's commit gave the final
+are ECOs on the layout before them, and releases 1.3 and 1.4 are new
+layouts with 1.2's pins, so building a later release never changes an
+earlier one. In run 20 a clean build of release 1.2's commit gave the final
 DEF of every earlier layout with the same SHA-256 sum as the builds before
 it.
 
@@ -25,6 +26,9 @@ Release      ID            Commit           Run       Change
                                                       1.1's layout, then a metal-only ECO
 1.3          0x0DB0_0102   915cf15          21 to 23  clock gates for power, a new layout
                                                       in 1.2's place
+1.4          0x0DB0_0102   RELEASE_COMMIT   24 to 27  the speed grade, clk_core at
+                                                      1,088.64 MHz, a new layout in 1.3's
+                                                      place
 ===========  ============  ===============  ========  ====================================
 
 The run records in ``runs/`` hold the report lines behind each figure
@@ -401,3 +405,38 @@ RTL hunks are unchanged) gained three tests, stop_reset, held_limit_write
 and loaded_drains, which its design description runs in turn as one run,
 release_1_3, within the sign-off command's 12 runs. ``make signoff`` on the
 same layout passed with them in run 25.
+
+
+Release 1.4
+===========
+
+Release 1.4 is the speed grade: release 1.3's function with clk_core at
+1,088.64 MHz (918.6 ps), in a new layout on 1.3's outline, pins and power
+grid that a chip takes in 1.3's place. Release 1.3 stays the release for
+the 933.12 MHz chip. The sources are 1.3's with ``eco/core_tick.patch``
+(the tick parameter, run 25) and ``eco/speed_grade.patch`` applied after
+1.3's patches. The second patch sets the tick parameter to 108,864,
+registers the egress FIFO's room flag and stages the count strobes
+(*Cotinga-DQB specification*, section Speed grade (release 1.4)). The
+constraint files are 1.3's with the core period as a variable of the mode,
+and at 1,071.7 ps they write exactly 1.3's constraints (``make
+constraints-base-check``). ``eco/release_1_4.mk`` builds it with 1.3's
+stages, ``flow/settings_1_4.tcl`` and the two scripts that it adds, which
+fix hold at its cause in the tree stage and step the ingress hold cells'
+threshold in the ECO rounds.
+
+Run 24 measured 1.3 at the grade's clock, run 25 made the bench run any
+core clock, run 26 built five layouts and signed the last off with
+``--record``, and run 27 is the release run. The README gives its figures
+beside 1.3's.
+
+Building release 1.4
+--------------------
+
+``make rel14-gds`` builds the layout, ``make rel14-handoff`` its views,
+and ``make signoff`` signs off release 1.3 and then release 1.4
+(``signoff-1.4`` alone needs 1.3's final layout for its [frozen] check).
+``make rel14-bench``, ``grade-tests`` and ``egress-room-proof`` run the
+locked bench on the grade's sources, its second bench and the proof of
+its room flag, each with a ``-bad`` target where one applies.
+

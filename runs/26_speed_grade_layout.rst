@@ -83,17 +83,17 @@ repair. ``make rel14-hold-causes`` times the final layout at FF on the
 sign-off run's parasitics and attributes every hold cell, as run 24 did
 for release 1.3.
 
-=============  ==========  ==========  ====================  ================================
-Class          1.3, run 24  This run   Aim of the plan       Cause of what is left
-=============  ==========  ==========  ====================  ================================
-Macro pins     1,614       51          under half (807)      met
-Scan           803         34          about 400             met
-Ports          673         330         one per ingress bit   298 cells on the 298 ingress bits,
-                                                             2 bits with a second buffer, and
-                                                             30 on resets, cfg and tready
-Crossings      153         35          under 30              missed by 5, all margin
-Total          3,261       450         about 1,600           met
-=============  ==========  ==========  ====================  ================================
+=============  ===========  ==========  ====================  ================================
+Class          1.3, run 24   This run   Aim of the plan       Cause of what is left
+=============  ===========  ==========  ====================  ================================
+Macro pins     1,614        51          under half (807)      met
+Scan           803          34          about 400             met
+Ports          673          330         one per ingress bit   298 cells on the 298 ingress bits,
+                                                              2 bits with a second buffer, and
+                                                              the rest on resets, cfg, tready
+Crossings      153          35          under 30              missed by 5, all margin
+Total          3,261        450         about 1,600           met
+=============  ===========  ==========  ====================  ================================
 
 * Macro pins. Each macro's clock buffer moved one buffer up its tree, so
   the macros are clocked 19.6 to 35.5 ps at SS ahead of the mean of the
