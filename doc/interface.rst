@@ -16,7 +16,10 @@ registers through a request/acknowledge port on the south edge.
 This document describes release 1.2 (ID 0x0DB0_0102), and release 1.3 in
 the same words: 1.3 changes only the layout and adds clock gates inside,
 so its ports, registers, reset values and every cycle seen at the ports
-are 1.2's.
+are 1.2's. Release 1.4, the speed grade, has the same ports, registers and
+reset values with clk_core at 1,088.64 MHz. Its 1 us tick counts 1,088.64
+core cycles, and DEQUEUE_COUNT and ENQUEUE_COUNT step one core cycle later
+after their event than in 1.3.
 
 
 Ports
