@@ -26,7 +26,7 @@ Release      ID            Commit           Run       Change
                                                       1.1's layout, then a metal-only ECO
 1.3          0x0DB0_0102   915cf15          21 to 23  clock gates for power, a new layout
                                                       in 1.2's place
-1.4          0x0DB0_0102   RELEASE_COMMIT   24 to 27  the speed grade, clk_core at
+1.4          0x0DB0_0102   7812e1e          24 to 27  the speed grade, clk_core at
                                                       1,088.64 MHz, a new layout in 1.3's
                                                       place
 ===========  ============  ===============  ========  ====================================

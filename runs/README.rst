@@ -235,3 +235,12 @@ slow corner in the modes named, in ps. Area is standard cells and taps.
      - 4 over the adjusted capacity at global route, with free tracks
      - 0
      - 6,970
+   * - 27 release 1.4
+     - every layout to GDS, SIGNOFF PASS with the release bars on 1.3 and
+       1.4, every hand-off view, clean clone
+     - +6.1 (1.4, SS)
+     - 0
+     - +5.7 (1.4, FF)
+     - 4 over the adjusted capacity at global route, with free tracks
+     - 0
+     - 6,970
