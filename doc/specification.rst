@@ -1866,6 +1866,13 @@ cells, 54.4%, SLVT 1.1%, 16 chains of 620 to 621 flops, branch coverage
 61.6 ps of setup, because the spare OR that now ends it lies off the
 path's wire (run 19).
 
+Release 1.4, the speed grade, gives setup +6.1 ps at 918.6 ps (an ingress
+input, func and capture), hold +5.7 ps (FF), 42,250 placed cells, 52.2%,
+SLVT 2.2%, 16 chains of 621 to 622 flops and 450 hold cells, with line
+rate 100.00%, latency 11 cycles and mutants and coverage as above (run
+26, rebuilt unchanged in run 27). The README compares it with release
+1.3.
+
 The line rate is the lowest channel's share of framer-ready clk_tx cycles
 that carried a beat. Every bench run above passes with the testbench and
 RTL of release 1.2, the sources of release 1.0 (RTL of commit 881a55f,
