@@ -480,16 +480,16 @@ two in all. ``scan_out`` is held low by ``scan_mode`` in functional mode.
 We counted the chains in the final layout of run 13 and its stitch report,
 and those of release 1.1 in run 16.
 
-=================  =====================  ==============================  ======================
-Chains             Flops each             Domains, from ``scan_in``       Lockup latch
-=================  =====================  ==============================  ======================
-0                  620                    230 clk_tx, then 390 clk_core   ``scan_lockup_0_0``
-1, 3 to 6, 8 to 14 620                    clk_core                        none
-2                  620; 631 in 1.1,       clk_core                        none
-                   inverting
-7                  621, inverting         clk_core                        none
-15                 621, inverting         547 clk_core, then 74 clk_cfg   ``scan_lockup_15_0``
-=================  =====================  ==============================  ======================
+==================  =====================  ==============================  ======================
+Chains              Flops each             Domains, from ``scan_in``       Lockup latch
+==================  =====================  ==============================  ======================
+0                   620                    230 clk_tx, then 390 clk_core   ``scan_lockup_0_0``
+1, 3 to 6, 8 to 14  620                    clk_core                        none
+2                   620; 631 in 1.1,       clk_core                        none
+                    inverting
+7                   621, inverting         clk_core                        none
+15                  621, inverting         547 clk_core, then 74 clk_cfg   ``scan_lockup_15_0``
+==================  =====================  ==============================  ======================
 
 In run 13 a shift through the final netlist compared 16,398 bits over all
 16 chains (16,547 on release 1.1 in run 16), and a simulation of that netlist saw exactly two pulses from

@@ -37,30 +37,30 @@ nets lose their wiring, and they are routed with every other wire held as
 in run 18. One more route clears the markers left, which moved 14 other
 nets. Router markers 0, antenna violations 0.
 
-===================================  ===========================================
-ECO figure (sign-off)                Value
-===================================  ===========================================
-Cells added, removed, resized, moved 0, 0, 0, 0
-Nets rerouted                        142 (52 new, 90 of the spare base)
-Layers changed                       M1 to M7 and V1 to V6; base layers none
-Spares used / left                   52 / 852 (tie cells stay in place)
-Run time, spare-base GDS to 1.2 GDS  1 min 34 s (8 threads), against 1 min 32 s
-                                     for 1.1's ECO from the 1.0 GDS
-===================================  ===========================================
+====================================  ===========================================
+ECO figure (sign-off)                 Value
+====================================  ===========================================
+Cells added, removed, resized, moved  0, 0, 0, 0
+Nets rerouted                         142 (52 new, 90 of the spare base)
+Layers changed                        M1 to M7 and V1 to V6; base layers none
+Spares used / left                    52 / 852 (tie cells stay in place)
+Run time, spare-base GDS to 1.2 GDS   1 min 34 s (8 threads), against 1 min 32 s
+                                      for 1.1's ECO from the 1.0 GDS
+====================================  ===========================================
 
 Spares used near the change, by cluster (``eco/spare_map_1_2.csv``):
 
-=======  ============  ====  ====
-Cluster  Kind          Used  Left
-=======  ============  ====  ====
-c00      registers        4    41
-c01      registers       20    25
-c02      registers       11    34
-c19      west ports       4    21
-c20      west ports       2    23
-c38      cover            7     9
-c03, c23, c26, c42       1 each
-=======  ============  ====  ====
+==================  ============  ======  ====
+Cluster             Kind          Used    Left
+==================  ============  ======  ====
+c00                 registers          4    41
+c01                 registers         20    25
+c02                 registers         11    34
+c19                 west ports         4    21
+c20                 west ports         2    23
+c38                 cover              7     9
+c03, c23, c26, c42                1 each
+==================  ============  ======  ====
 
 Sign-off
 --------
@@ -110,16 +110,17 @@ of hold on scan_clk at FF. Our own timing reads 0.9 ps below the sign-off's
 
 New paths (``make rel12-paths``, sign-off parasitics):
 
-================================================  ========  =========================================
-Path                                              Slack     Worst
-================================================  ========  =========================================
-Setup through the used spares, SS                 +38.4 ps  ``xoff_hysteresis_q[2]`` to ``in_xoff_q[0]``
-Hold through the used spares, FF                  +30.3 ps  FORCE flop ``spare_c01_sdfh3`` to the next
-                                                            flop of chain 2
-Setup from the FORCE flops, SS                    +504.7 ps to ``in_xoff_q[0]``
-Setup into the FORCE flops, capture SS            +115.2 ps from ``access_address_q[6]``
-``in_xoff`` outputs, setup SS / hold FF           +163.0 / +40.7 ps
-================================================  ========  =========================================
+================================================  =========  =========================================
+Path                                              Slack      Worst
+================================================  =========  =========================================
+Setup through the used spares, SS                 +38.4 ps   ``xoff_hysteresis_q[2]`` to ``in_xoff_q[0]``
+Hold through the used spares, FF                  +30.3 ps   FORCE flop ``spare_c01_sdfh3`` to the next
+                                                             flop of chain 2
+Setup from the FORCE flops, SS                    +504.7 ps  to ``in_xoff_q[0]``
+Setup into the FORCE flops, capture SS            +115.2 ps  from ``access_address_q[6]``
+``in_xoff`` outputs, setup SS                     +163.0 ps
+``in_xoff`` outputs, hold FF                      +40.7 ps
+================================================  =========  =========================================
 
 The ECO cost 61.6 ps of setup on the hysteresis path into ``in_xoff_q[0]``.
 That path's old next-state logic sits at x 67 to 70 um and the flop at x

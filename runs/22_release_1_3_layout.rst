@@ -40,22 +40,22 @@ The first trees missed the 350 ps insertion by far, and each attempt is
 kept here with its cause. Figures are mean sink arrivals of clk_core at SS
 on placement parasitics, where release 1.0's tree gives 309.7 ps.
 
-==========================================  ========  =========================================
-Attempt                                     Mean      What limited it
-==========================================  ========  =========================================
-RTL's ICGx1, builder as for 1.0            582.1 ps  the builder passes through the gates and
-                                                      delays every register to match the slow
-                                                      ICGx1 groups (slew 1,118 ps)
-Gates sized for their load first          351.2 ps  gate groups spread over 150 to 270 um
-                                                      (the RTL splits by bit range)
-Gates moved above their leaf buffer       404.7 ps  the added gate pins (2.1 fF each) slow
-                                                      the nets above the leaves
-Gates in place of the builder's leaves    398.4 ps  1,987 gates, one enable per leaf
-Regrouped by place, sized, DC sizes       335.1 ps  the router closes rings through the split
-                                                      clock pin of the double-width sizes
-Regrouped, ICGx2 to ICGx5                 341.6 ps  routed: 367.7 ps func, 389.1 ps shift
-Same, trunk in SLVT, no pad overshoot     308.1 ps  this run: 316.6 ps func, 305.1 ps shift
-==========================================  ========  =========================================
+======================================  ========  =========================================
+Attempt                                 Mean      What limited it
+======================================  ========  =========================================
+RTL's ICGx1, builder as for 1.0         582.1 ps  the builder passes through the gates and
+                                                  delays every register to match the slow
+                                                  ICGx1 groups (slew 1,118 ps)
+Gates sized for their load first        351.2 ps  gate groups spread over 150 to 270 um
+                                                  (the RTL splits by bit range)
+Gates moved above their leaf buffer     404.7 ps  the added gate pins (2.1 fF each) slow
+                                                  the nets above the leaves
+Gates in place of the builder's leaves  398.4 ps  1,987 gates, one enable per leaf
+Regrouped by place, sized, DC sizes     335.1 ps  the router closes rings through the split
+                                                  clock pin of the double-width sizes
+Regrouped, ICGx2 to ICGx5               341.6 ps  routed: 367.7 ps func, 389.1 ps shift
+Same, trunk in SLVT, no pad overshoot   308.1 ps  this run: 316.6 ps func, 305.1 ps shift
+======================================  ========  =========================================
 
 The builder's options ``-max_skew``, ``-no_timing`` and
 ``-no_insertion_delay``, smaller gate groups, a larger controller gate and
@@ -146,7 +146,7 @@ IR drop                                0.94%               0.94%
 SLVT share                             1.3%                0.6%
 Scan chains                            620 to 635 flops    621 to 622 flops
 Latency, line rate                     11 cycles, 100%     11 cycles, 100%
-Mutants, all and control               96.7%, 100%        96.7%, 100%
+Mutants, all and control               96.7%, 100%         96.7%, 100%
 Lines, branches covered                99.5%, 99.0%        99.8%, 99.2%
 =====================================  ==================  ==================
 
