@@ -33,33 +33,38 @@ proc place_fixed {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# Cell banks: pins are on the west edge in R0, so the left column is
-# mirrored and every pin edge faces the channel
-lassign [master_size [lindex $banks 0]] bank_width bank_height
-set bank_right_x [expr {$core_x1 - $east_strip - $bank_width}]
-set bank_left_x [expr {$bank_right_x - $bank_channel - $bank_width}]
-lassign [snap_to_rows $core_x0 [expr {$core_y0 + ($core_height - 2 * $bank_height) / 2.0}]] - bank_y
-foreach inst $banks x [list $bank_left_x $bank_left_x $bank_right_x $bank_right_x] \
-    row {0 1 0 1} orientation {MY MY R0 R0} {
-  place_fixed $inst $x [expr {$bank_y + $row * $bank_height}] $orientation
-}
+# A release on another outline places its macros in an arrangement of its own
+if {$macro_arrangement eq "row"} {
+  source [file join $flow_dir macros_row.tcl]
+} else {
+  # Cell banks: pins are on the west edge in R0, so the left column is
+  # mirrored and every pin edge faces the channel
+  lassign [master_size [lindex $banks 0]] bank_width bank_height
+  set bank_right_x [expr {$core_x1 - $east_strip - $bank_width}]
+  set bank_left_x [expr {$bank_right_x - $bank_channel - $bank_width}]
+  lassign [snap_to_rows $core_x0 [expr {$core_y0 + ($core_height - 2 * $bank_height) / 2.0}]] - bank_y
+  foreach inst $banks x [list $bank_left_x $bank_left_x $bank_right_x $bank_right_x] \
+      row {0 1 0 1} orientation {MY MY R0 R0} {
+    place_fixed $inst $x [expr {$bank_y + $row * $bank_height}] $orientation
+  }
 
-# Link and table memories: each column holds a table half between two link
-# memories, the west column mirrored so that both pin edges face inwards
-lassign [master_size [lindex $links 0]] link_width link_height
-lassign [master_size [lindex $tables 0]] table_width table_height
-set column_height [expr {2 * $link_height + $table_height}]
-lassign [snap_to_rows $core_x0 [expr {$core_y0 + ($core_height - $column_height) / 2.0}]] - column_y
-set column_west_x [expr {$core_x0 + $ingress_strip}]
-set column_east_x [expr {$column_west_x + $link_width + $queue_channel}]
-foreach column {0 1} x [list $column_west_x $column_east_x] orientation {MY R0} {
-  set stack [list [lindex $links [expr {2 * $column}]] \
-                  [lindex $tables $column] \
-                  [lindex $links [expr {2 * $column + 1}]]]
-  set y $column_y
-  foreach inst $stack {
-    place_fixed $inst $x $y $orientation
-    set y [microns [[$inst getBBox] yMax]]
+  # Link and table memories: each column holds a table half between two link
+  # memories, the west column mirrored so that both pin edges face inwards
+  lassign [master_size [lindex $links 0]] link_width link_height
+  lassign [master_size [lindex $tables 0]] table_width table_height
+  set column_height [expr {2 * $link_height + $table_height}]
+  lassign [snap_to_rows $core_x0 [expr {$core_y0 + ($core_height - $column_height) / 2.0}]] - column_y
+  set column_west_x [expr {$core_x0 + $ingress_strip}]
+  set column_east_x [expr {$column_west_x + $link_width + $queue_channel}]
+  foreach column {0 1} x [list $column_west_x $column_east_x] orientation {MY R0} {
+    set stack [list [lindex $links [expr {2 * $column}]] \
+                    [lindex $tables $column] \
+                    [lindex $links [expr {2 * $column + 1}]]]
+    set y $column_y
+    foreach inst $stack {
+      place_fixed $inst $x $y $orientation
+      set y [microns [[$inst getBBox] yMax]]
+    }
   }
 }
 

@@ -25,7 +25,7 @@ add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch {0.08 0.08}
 # The drop peaked at the two table macros, which the core's M5 straps cross
 # only once or twice: give them M5 straps of their own
 define_pdn_grid -name table_grid -voltage_domains CORE -macro -cells fakeregfile_128x64 \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $table_grid_halo $table_grid_halo $table_grid_halo $table_grid_halo]
 add_pdn_stripe -grid table_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid table_grid -layers {M4 M5}
 add_pdn_connect -grid table_grid -layers {M5 M6}

@@ -45,7 +45,13 @@ set_io_pin_constraint -pin_names [get_ports {in_tready in_xoff* in_pause_*}] \
 
 # Egress east, each framer's port together beside its slice of the strip,
 # channel 0 at the top
-set slice_height [expr {($core_y1 - $core_y0 - $root_height) / 4.0}]
+# The slices fill the strip above the tx controller, or the span that the
+# macro arrangement gives them
+if {[info exists egress_y0]} {
+  set slice_height [expr {($core_y1 - $egress_y0) / 4.0}]
+} else {
+  set slice_height [expr {($core_y1 - $core_y0 - $root_height) / 4.0}]
+}
 foreach channel {0 1 2 3} {
   set top [expr {$core_y1 - $channel * $slice_height}]
   set_io_pin_constraint -pin_names [get_ports tx${channel}_*] \
@@ -97,4 +103,9 @@ if {[info exists ::env(PIN_SOURCE_DEF)] && $::env(PIN_SOURCE_DEF) ne ""} {
     }
   }
   puts "pins: $placed placed as in $::env(PIN_SOURCE_DEF)"
+}
+
+# Pins in an earlier layout's order, on a new outline
+if {[info exists ::env(PIN_ORDER_DEF)] && $::env(PIN_ORDER_DEF) ne ""} {
+  source [file join $flow_dir pin_order.tcl]
 }

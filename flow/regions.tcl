@@ -153,7 +153,13 @@ hold_in_region ingress_ports [port_registers {in_*}] \
 
 # Egress FIFOs and registers in the east strip, one slice of it for each
 # framer, from channel 0 at the top down to the clk_tx controller
-set slice_height [expr {($core_y1 - $core_y0 - $root_height) / 4.0}]
+# The slices fill the strip above the tx controller, or the span that the
+# macro arrangement gives them
+if {[info exists egress_y0]} {
+  set slice_height [expr {($core_y1 - $egress_y0) / 4.0}]
+} else {
+  set slice_height [expr {($core_y1 - $core_y0 - $root_height) / 4.0}]
+}
 foreach channel {0 1 2 3} {
   set pattern [format $egress_cells_pattern $channel]
   set registers {}

@@ -49,7 +49,8 @@ set core_rows 704
 set utilization_target_pct 53.0
 set utilization_tolerance_pct 3.0
 
-# Floorplan: macro arrangement
+# Floorplan: macro arrangement (columns west of the bank block, or one row under it)
+set macro_arrangement columns
 set bank_channel 28.0
 set east_strip 20.0
 set ingress_strip 24.0
@@ -58,6 +59,7 @@ set macro_halo 2.0
 set pin_side_keepout 5.0
 set pin_side_density 50
 set bus_band_height 25.0
+set table_grid_halo $macro_halo
 set tap_distance 25.0
 set tap_master TAPCELL_ASAP7_75t_R
 
@@ -100,9 +102,22 @@ set cts_setup_margin 10.0
 set cts_hold_margin 10.0
 set cts_before_repair_scripts {}
 
+# Clock trees: the cells that may pad a controller's earlier feed, and how far
+# a pad may pass the later one (empty: the tree's pad cell, and none past it
+# where the tree has gates)
+set feed_pad_masters {}
+set feed_pad_overshoot_ps {}
+
+# Clock trees: a macro's clock lead on its drivers, by master, where it
+# differs from macro_clock_lead_ps, and the cells that may trim it
+set macro_clock_master_leads {}
+set macro_clock_pad_masters {}
+set macro_clock_pad_overshoot_ps 0.0
+
 # Routing: repair margins on global routes
 set route_setup_margin 5.0
 set route_hold_margin 5.0
+set route_setup_repair 1
 
 # ECO: repair margins on the routed design
 set eco_setup_margin 0.0

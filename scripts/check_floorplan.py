@@ -2,6 +2,7 @@
 """Hold a placed cotinga_dqb DEF and the layout settings to the floorplan and scan targets."""
 
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -16,26 +17,58 @@ BANK = "fakeram7_256x256"
 LINK = "fakeram7_256x32"
 TABLE = "fakeregfile_128x64"
 SOUTH_PORTS = ("cfg_", "scan_", "clk_", "rst_")
+ARRANGEMENTS = ("columns", "row")
+INGRESS_PORTS = ("in_tdata*", "in_tkeep*", "in_tuser*", "in_tlast", "in_tvalid")
+FEEDBACK_PORTS = ("in_tready", "in_xoff*", "in_pause_*")
+FEEDBACK_SPAN = 16.0
+TX_CONTROLLER = "u_occ_tx."
+ROW_ORDER = ("g_bank[0].u_link_bank.u_macro", "g_bank[1].u_link_bank.u_macro",
+             "g_table[0].u_table.u_macro", "g_table[1].u_table.u_macro",
+             "g_bank[2].u_link_bank.u_macro", "g_bank[3].u_link_bank.u_macro")
 
 
 class Failure(Exception):
     pass
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+                if not match:
+                    continue
+                value = resolve(match.group(2), settings)
+                if value is not None:
+                    settings[match.group(1)] = value
     return settings
+
+
+def resolve(value, settings):
+    # A value that names an environment variable or a setting not read yet is
+    # left out, so that a check needing it reports it missing
+    if "$" not in value:
+        return value
+    references = re.findall(r"\$\{?(\w+)\}?", value)
+    if "$::" in value or not references or any(name not in settings for name in references):
+        return None
+    return re.sub(r"\$\{?(\w+)\}?", lambda match: settings[match.group(1)], value)
 
 
 def number(settings, name):
     if name not in settings:
         raise Failure(f"settings lack {name}")
     return float(settings[name])
+
+
+def arrangement_of(settings):
+    if "macro_arrangement" not in settings:
+        raise Failure("settings lack macro_arrangement")
+    arrangement = settings["macro_arrangement"]
+    if arrangement not in ARRANGEMENTS:
+        raise Failure(f"macro_arrangement is {arrangement}, not one of {', '.join(ARRANGEMENTS)}")
+    return arrangement
 
 
 def read_lef_sizes(platform_dir):
@@ -65,16 +98,44 @@ def section(text, name):
     return match.group(1)
 
 
-def read_def(path):
-    with open(path) as handle:
-        text = handle.read()
-    design = {}
+def read_pins(text, scale):
+    pins = {}
+    for statement in section(text, "PINS").split(";"):
+        name = re.search(r"-\s+(\S+)\s+\+\s+NET", statement)
+        place = re.search(r"\+\s+(PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", statement)
+        if name and "+ SPECIAL" not in statement:
+            if not place or not layer:
+                raise Failure(f"pin {name.group(1)} is not placed")
+            pins[name.group(1)] = {"x": int(place.group(2)) / scale, "y": int(place.group(3)) / scale,
+                                   "layer": layer.group(1)}
+    return pins
+
+
+def read_outline(text):
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
     if not units or not die:
         raise Failure("DEF lacks UNITS or DIEAREA")
     scale = float(units.group(1))
-    design["die"] = [int(value) / scale for value in die.groups()]
+    return scale, [int(value) / scale for value in die.groups()]
+
+
+def read_pin_table(path):
+    with open(path) as handle:
+        text = handle.read()
+    scale, die = read_outline(text)
+    pins = read_pins(text, scale)
+    if not pins:
+        raise Failure(f"{path} has no signal pins")
+    return {"die": die, "pins": pins}
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    design = {}
+    scale, design["die"] = read_outline(text)
 
     components = []
     for statement in section(text, "COMPONENTS").split(";"):
@@ -88,17 +149,7 @@ def read_def(path):
             raise Failure(f"unplaced component: {statement.split()[1]}")
     design["components"] = components
 
-    pins = {}
-    for statement in section(text, "PINS").split(";"):
-        name = re.search(r"-\s+(\S+)\s+\+\s+NET", statement)
-        place = re.search(r"\+\s+(PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
-        layer = re.search(r"\+\s+LAYER\s+(\S+)", statement)
-        if name and "+ SPECIAL" not in statement:
-            if not place or not layer:
-                raise Failure(f"pin {name.group(1)} is not placed")
-            pins[name.group(1)] = {"x": int(place.group(2)) / scale, "y": int(place.group(3)) / scale,
-                                   "layer": layer.group(1)}
-    design["pins"] = pins
+    design["pins"] = read_pins(text, scale)
 
     stripes = []
     for match in re.finditer(r"(?:ROUTED|NEW)\s+(M\d+)\s+(\d+)[^()]*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)",
@@ -161,11 +212,16 @@ def check_utilization(design, settings, sizes, kinds, results):
                     f"utilization {utilization:.1f}% (target {target:.0f} +- {tolerance:.0f})"))
 
 
-def check_die(design, results):
+def check_die(design, settings, results):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
     aspect = max(width, height) / min(width, height)
     results.append((aspect <= ASPECT_LIMIT, f"die {width:.2f} x {height:.2f} um, aspect {aspect:.3f}"))
+
+    margin = number(settings, "core_margin")
+    width, height = width - 2 * margin, height - 2 * margin
+    aspect = max(width, height) / min(width, height)
+    results.append((aspect <= ASPECT_LIMIT, f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}"))
 
 
 def macros_of(design, master):
@@ -207,6 +263,11 @@ def check_macros(design, settings, sizes, results):
     results.append((abs(east_strip - number(settings, "east_strip")) <= 1.0,
                     f"east strip {east_strip:.2f} um"))
 
+    if arrangement_of(settings) == "row":
+        check_bank_top(design, settings, sizes, west, east, results)
+        check_row(design, settings, sizes, banks, results)
+        return
+
     # Link and table memories west of the banks, the two columns facing each other
     small = macros_of(design, LINK) + macros_of(design, TABLE)
     small_columns = sorted({round(macro["x"], 2) for macro in small})
@@ -217,6 +278,61 @@ def check_macros(design, settings, sizes, results):
             facing_east = round(macro["x"], 2) == small_columns[0]
             good = (macro["orient"] in MIRRORED) == facing_east
             results.append((good, f"{macro['name']} {macro['orient']} faces the queue logic"))
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def check_bank_top(design, settings, sizes, west, east, results):
+    halo = number(settings, "macro_halo")
+    core_top = design["die"][3] - number(settings, "core_margin")
+    gaps = [core_top - max(box_of(bank, sizes)[3] for bank in column) for column in (west, east)]
+    results.append((all(-0.005 <= gap <= halo + 0.005 for gap in gaps),
+                    "bank block under the north edge: " + " and ".join(f"{gap:.2f}" for gap in gaps)
+                    + f" um below the core top (at most {halo:.0f})"))
+
+
+def check_row(design, settings, sizes, banks, results):
+    halo = number(settings, "macro_halo")
+    by_name = {plain(component["name"]): component for component in design["components"]}
+    missing = [name for name in ROW_ORDER if name not in by_name]
+    if missing:
+        results.append((False, "row lacks " + " ".join(missing)))
+        return
+    boxes = {name: box_of(by_name[name], sizes) for name in ROW_ORDER}
+
+    # One row, in data order from west to east
+    shared = min(box[3] for box in boxes.values()) - max(box[1] for box in boxes.values())
+    results.append((shared > 0, f"link and table memories share {max(shared, 0.0):.2f} um of height in one row"))
+    order = sorted(ROW_ORDER, key=lambda name: boxes[name][0])
+    results.append((order == list(ROW_ORDER),
+                    "row from west to east: " + " ".join(name.rsplit(".", 1)[0] for name in order)))
+
+    # Facing pairs, the table pair's channel at the die's middle
+    wanted = number(settings, "row_pair_channel")
+    for west_name, east_name in zip(ROW_ORDER[0::2], ROW_ORDER[1::2]):
+        west, east = by_name[west_name], by_name[east_name]
+        label = f"{west_name.rsplit('.', 1)[0]} and {east_name.rsplit('.', 1)[0]}"
+        results.append((west["orient"] in MIRRORED and east["orient"] not in MIRRORED,
+                        f"{label} face their channel: {west['orient']} {east['orient']}"))
+        channel = boxes[east_name][0] - boxes[west_name][2]
+        results.append((abs(channel - wanted) <= 1.0, f"{label} channel {channel:.2f} um (wanted {wanted:.0f})"))
+    x0, y0, x1, y1 = design["die"]
+    middle = (x0 + x1) / 2.0
+    centre = (boxes[ROW_ORDER[2]][2] + boxes[ROW_ORDER[3]][0]) / 2.0
+    tolerance = number(settings, "site_width") + 0.0005
+    results.append((abs(centre - middle) <= tolerance,
+                    f"table channel centred at x {centre:.3f}, die middle {middle:.3f}"))
+
+    # South strip below, a gap to the bank block above
+    core_bottom = y0 + number(settings, "core_margin")
+    south = min(box[1] for box in boxes.values()) - halo - core_bottom
+    strip = number(settings, "south_strip")
+    results.append((south >= strip - 0.005,
+                    f"row halo {south:.2f} um above the core bottom (south strip {strip:.0f})"))
+    gap = min(box_of(bank, sizes)[1] for bank in banks) - max(box[3] for box in boxes.values()) - 2 * halo
+    results.append((gap > 0, f"{gap:.2f} um between the row's halo and the bank block's"))
 
 
 def check_keepouts(design, settings, sizes, results, final=False):
@@ -289,6 +405,108 @@ def check_pins(design, settings, results):
     results.append((tx_clock["x"] >= strip_start, f"clk_tx at {tx_clock['x']:.1f}, east strip from {strip_start:.1f}"))
 
 
+def pins_matching(design, patterns):
+    return {name: pin for name, pin in design["pins"].items()
+            if any(fnmatch.fnmatchcase(plain(name), pattern) for pattern in patterns)}
+
+
+def within(pins, low, high, label, span_text, results):
+    heights = [pin["y"] for pin in pins.values()]
+    if not heights:
+        results.append((False, f"no {label}"))
+        return
+    results.append((low - 0.005 <= min(heights) and max(heights) <= high + 0.005,
+                    f"{len(heights)} {label} at y {min(heights):.1f} to {max(heights):.1f}, "
+                    f"{span_text} {low:.1f} to {high:.1f}"))
+
+
+def check_row_pins(design, settings, sizes, results):
+    margin = number(settings, "core_margin")
+    core_top = design["die"][3] - margin
+    columns = {}
+    for bank in macros_of(design, BANK):
+        columns.setdefault(round(bank["x"], 2), []).append(box_of(bank, sizes))
+    if len(macros_of(design, BANK)) != 4 or len(columns) != 2:
+        results.append((False, "pins over the bank block: no 2 x 2 bank block"))
+        return
+    bank_bottom = min(box[1] for boxes in columns.values() for box in boxes)
+    for boxes in columns.values():
+        boxes.sort(key=lambda box: box[1])
+    # The bank rows stand on the 2.16 um pin grid, which their height is not a
+    # multiple of, so a sliver lies between them: the band's middle may be anywhere in it
+    seam_low = min(boxes[0][3] for boxes in columns.values())
+    seam_high = max(boxes[-1][1] for boxes in columns.values())
+
+    # Egress groups over the bank block, channel 0 at the top
+    slice_height = (core_top - bank_bottom) / 4.0
+    for channel in range(4):
+        top = core_top - channel * slice_height
+        within(pins_matching(design, [f"tx{channel}_*"]), top - slice_height, top,
+               f"tx{channel}_* pins", "slice", results)
+
+    # Ingress about the bus band, feedback below it
+    span = number(settings, "ingress_pin_span")
+    within(pins_matching(design, INGRESS_PORTS), seam_low - span / 2.0, seam_high + span / 2.0, "ingress pins",
+           f"span about the bank rows' seam at {seam_low:.2f} to {seam_high:.2f}:", results)
+    within(pins_matching(design, FEEDBACK_PORTS), seam_low - span / 2.0 - FEEDBACK_SPAN, seam_high - span / 2.0,
+           "feedback pins", "span", results)
+    grouped = pins_matching(design, INGRESS_PORTS + FEEDBACK_PORTS)
+    others = [name for name in design["pins"] if name.startswith("in_") and name not in grouped]
+    results.append((not others, f"{len(others)} west pins outside the ingress and feedback groups {others[:5]}"))
+
+
+def check_tx_controller(design, settings, sizes, results):
+    halo = number(settings, "macro_halo")
+    row_east = max(box_of(component, sizes)[2] for component in design["components"]
+                   if plain(component["name"]) in ROW_ORDER)
+    cells = [box_of(component, sizes) for component in design["components"]
+             if component["name"].startswith(TX_CONTROLLER)]
+    if not cells:
+        results.append((False, f"no {TX_CONTROLLER}* cells"))
+        return
+    west = min(box[0] for box in cells)
+    results.append((west >= row_east + halo - 0.005,
+                    f"{len(cells)} clk_tx controller cells from x {west:.2f}, "
+                    f"row and halo end at {row_east + halo:.2f}"))
+
+
+def edge_orders(die, pins):
+    x0, y0, x1, y1 = die
+    edges = {"west": [], "east": [], "south": [], "north": [], "off": []}
+    for name, pin in pins.items():
+        if abs(pin["x"] - x0) < 1.0:
+            edges["west"].append((pin["y"], plain(name)))
+        elif abs(pin["x"] - x1) < 1.0:
+            edges["east"].append((pin["y"], plain(name)))
+        elif abs(pin["y"] - y0) < 1.0:
+            edges["south"].append((pin["x"], plain(name)))
+        elif abs(pin["y"] - y1) < 1.0:
+            edges["north"].append((pin["x"], plain(name)))
+        else:
+            edges["off"].append((0.0, plain(name)))
+    return {edge: [name for _, name in sorted(entries)] for edge, entries in edges.items()}
+
+
+def check_pin_order(design, path, results):
+    table = read_pin_table(path)
+    wanted = edge_orders(table["die"], table["pins"])
+    found = edge_orders(design["die"], design["pins"])
+    results.append((not found["off"] and not wanted["off"],
+                    f"{len(found['off'])} pins off the die edge here, {len(wanted['off'])} in {path}"))
+    for edge in ("west", "east", "south", "north"):
+        if not wanted[edge] and not found[edge]:
+            continue
+        if found[edge] == wanted[edge]:
+            results.append((True, f"pin order on the {edge} edge: {len(found[edge])} pins as in {path}"))
+            continue
+        place = next((index for index, (here, there) in enumerate(zip(found[edge], wanted[edge])) if here != there),
+                     min(len(found[edge]), len(wanted[edge])))
+        here = found[edge][place] if place < len(found[edge]) else "nothing"
+        there = wanted[edge][place] if place < len(wanted[edge]) else "nothing"
+        results.append((False, f"pin order on the {edge} edge: {here} at place {place + 1} where {path} has {there} "
+                               f"({len(found[edge])} pins here, {len(wanted[edge])} there)"))
+
+
 def check_layers(design, settings, results):
     top = settings.get("max_routing_layer", "")
     results.append((top in ROUTING_LAYERS and ROUTING_LAYERS.index(top) <= ROUTING_LAYERS.index(TOP_ROUTING_LAYER),
@@ -323,13 +541,17 @@ def check_chains(path, settings, results):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", nargs="?", default="build/cotinga_dqb/place.def", help="placed DEF")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="layout settings, later files overriding earlier ones (default: flow/settings.tcl)")
+    parser.add_argument("--pin-order", help="pin table whose order along each edge the layout keeps")
     parser.add_argument("--chains", help="chain table of the scan stitching (default: beside the DEF)")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     parser.add_argument("--final", action="store_true", help="a routed and filled layout")
     args = parser.parse_args()
     if not args.platform and os.environ.get("FLOW_HOME"):
         args.platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+    if not args.settings:
+        args.settings = ["flow/settings.tcl"]
     if not args.chains:
         args.chains = os.path.join(os.path.dirname(args.def_file), "scan_chains.txt")
 
@@ -340,11 +562,19 @@ def main():
         settings = read_settings(args.settings)
         sizes, kinds = read_lef_sizes(args.platform)
         design = read_def(args.def_file)
-        check_die(design, results)
+        arrangement = arrangement_of(settings)
+        check_die(design, settings, results)
         check_utilization(design, settings, sizes, kinds, results)
         check_macros(design, settings, sizes, results)
         check_keepouts(design, settings, sizes, results, args.final)
         check_pins(design, settings, results)
+        if arrangement == "row":
+            check_row_pins(design, settings, sizes, results)
+            check_tx_controller(design, settings, sizes, results)
+        if args.pin_order:
+            check_pin_order(design, args.pin_order, results)
+        elif arrangement == "row":
+            results.append((False, "pin order: the row arrangement needs a --pin-order table"))
         check_layers(design, settings, results)
         check_chains(args.chains, settings, results)
     except (Failure, OSError, ValueError, KeyError, IndexError) as error:
