@@ -424,13 +424,33 @@ proc remove_clock_buffer {inst} {
 # Puts buffers in front of the given loads of a net, one after the other,
 # while the measured arrival is short of the target, and takes the last one
 # out again where it leaves a larger gap than before, or passes the target
-# by more than the overshoot given. Returns the buffers.
-proc pad_until {net loads master name_stem x y arrival_script target {overshoot 1e9}} {
+# by more than the overshoot given. Given several masters, each step tries
+# them all and keeps the one that leaves the smallest gap. Returns the
+# buffers.
+proc pad_until {net loads masters name_stem x y arrival_script target {overshoot 1e9}} {
   set pads {}
   for {set count 0} {$count < 12} {incr count} {
     set gap [expr {$target - [uplevel #0 $arrival_script]}]
     if {$gap <= 0} {
       break
+    }
+    set master [lindex $masters 0]
+    if {[llength $masters] > 1} {
+      set master ""
+      foreach candidate $masters {
+        set trial [[add_clock_buffer $candidate ${name_stem}_$count $x $y $net $loads] getFirstOutput]
+        estimate_parasitics -placement
+        set after [expr {$target - [uplevel #0 $arrival_script]}]
+        remove_clock_buffer [$trial getInst]
+        estimate_parasitics -placement
+        if {abs($after) <= $gap && -$after <= $overshoot && ($master eq "" || abs($after) < abs($best_after))} {
+          set master $candidate
+          set best_after $after
+        }
+      }
+      if {$master eq ""} {
+        break
+      }
     }
     set net [add_clock_buffer $master ${name_stem}_$count $x $y $net $loads]
     set pad [[$net getFirstOutput] getInst]

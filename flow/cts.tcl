@@ -243,6 +243,10 @@ estimate_parasitics -placement
 # routed delay, and a pad that passes the other feed makes its mode the
 # later one; there a pad may not pass it at all.
 set feed_overshoot [expr {$gated_tree ? 0.0 : 1e9}]
+if {$feed_pad_overshoot_ps ne ""} {
+  set feed_overshoot $feed_pad_overshoot_ps
+}
+set feed_masters [expr {[llength $feed_pad_masters] > 0 ? $feed_pad_masters : [list $pad_master]}]
 foreach {controller root} [list u_occ_core $core_root u_occ_tx $tx_root] {
   set mux_name $controller.u_mux.u_mux
   set mux [$block findInst $mux_name]
@@ -262,7 +266,7 @@ foreach {controller root} [list u_occ_core $core_root u_occ_tx $tx_root] {
     set name clkpad_${controller}_pll
   }
   set early_side [expr {$late_side eq "A" ? "B" : "A"}]
-  set pads [pad_until [$input getNet] [list $input] $pad_master $name $x $y \
+  set pads [pad_until [$input getNet] [list $input] $feed_masters $name $x $y \
     [list mux_mean_arrival $root $mux_name $early_side] [mux_mean_arrival $root $mux_name $late_side] \
     $feed_overshoot]
   set tree_cells [concat $tree_cells $pads]

@@ -54,7 +54,11 @@ proc clock_pin_arrival {inst} {
 # Macro clocks
 # Each macro's clock buffer moves up its tree, one buffer at a time, to the
 # net whose arrival leaves the macro closest to macro_clock_lead_ps ahead of
-# the mean arrival at the registers that drive its inputs.
+# the mean arrival at the registers that drive its inputs. A master named in
+# macro_clock_master_leads takes the lead given there. Given pad cells in
+# macro_clock_pad_masters, the buffer instead climbs until the macro leads
+# by at least that much, and pads at its input take back what is too much,
+# each passing the aim by macro_clock_pad_overshoot_ps at most.
 estimate_parasitics -placement
 set macro_report {}
 foreach inst [macro_instances] {
@@ -73,14 +77,18 @@ foreach inst [macro_instances] {
     }
   }
   set driver_mean [mean_of $drivers]
+  set lead $macro_clock_lead_ps
+  if {[dict exists $macro_clock_master_leads [[$inst getMaster] getName]]} {
+    set lead [dict get $macro_clock_master_leads [[$inst getMaster] getName]]
+  }
   set clock_pin "[$inst getName]/[expr {[$inst findITerm clk] ne "NULL" ? "clk" : "wclk"}]"
   set start_gap [expr {$driver_mean - [late_arrival $clock_pin]}]
   set best_net [[$buffer findITerm A] getNet]
-  set best_error [expr {abs($start_gap - $macro_clock_lead_ps)}]
+  set best_error [expr {abs($start_gap - $lead)}]
   set gap $start_gap
   set levels 0
   $buffer setDoNotTouch 0
-  for {set level 1} {$level <= $macro_clock_max_levels && $gap < $macro_clock_lead_ps} {incr level} {
+  for {set level 1} {$level <= $macro_clock_max_levels && $gap < $lead} {incr level} {
     set upper [driving_inst [[$buffer findITerm A] getNet]]
     if {$upper eq "NULL" || ![is_repeater [$upper getMaster]]} {
       break
@@ -90,9 +98,9 @@ foreach inst [macro_instances] {
     [$buffer findITerm A] connect $parent
     estimate_parasitics -placement
     set gap [expr {$driver_mean - [late_arrival $clock_pin]}]
-    if {abs($gap - $macro_clock_lead_ps) < $best_error} {
+    if {abs($gap - $lead) < $best_error || [llength $macro_clock_pad_masters] > 0} {
       set best_net $parent
-      set best_error [expr {abs($gap - $macro_clock_lead_ps)}]
+      set best_error [expr {abs($gap - $lead)}]
       set levels $level
     }
   }
@@ -102,9 +110,19 @@ foreach inst [macro_instances] {
     estimate_parasitics -placement
   }
   $buffer setDoNotTouch 1
+  set pads {}
+  if {[llength $macro_clock_pad_masters] > 0} {
+    lassign [$buffer getLocation] bx by
+    set pads [pad_until $best_net [list [$buffer findITerm A]] $macro_clock_pad_masters ${name}_pad \
+      [microns $bx] [microns $by] [list late_arrival $clock_pin] [expr {$driver_mean - $lead}] \
+      $macro_clock_pad_overshoot_ps]
+    foreach pad $pads {
+      $pad setDoNotTouch 1
+    }
+  }
   set end_gap [expr {$driver_mean - [late_arrival $clock_pin]}]
-  lappend macro_report [format "%s: %d drivers, lead %.1f -> %.1f ps, %d levels up" \
-    [$inst getName] [llength $drivers] $start_gap $end_gap $levels]
+  lappend macro_report [format "%s: %d drivers, lead %.1f -> %.1f ps, %d levels up, %d pads" \
+    [$inst getName] [llength $drivers] $start_gap $end_gap $levels [llength $pads]]
 }
 foreach line $macro_report {
   puts "macro clock: $line"

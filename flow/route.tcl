@@ -46,7 +46,12 @@ report_worst_slack -min -digits 1
 # Repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
+# Setup repair on global routes sizes every cell together and pads hold as
+# it goes, at no margin; a layout whose global routes misjudge hold leaves
+# both to the ECO rounds
+if {$route_setup_repair} {
+  repair_timing -setup -setup_margin $route_setup_margin
+}
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
