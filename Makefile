@@ -48,13 +48,13 @@ endif
 # from the clock trees on
 LAYOUT_SCRIPTS  ?=
 FLOW_COMMON     := flow/settings.tcl flow/common.tcl $(LAYOUT_SETTINGS)
-FLOORPLAN_TCL   := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
+FLOORPLAN_TCL   := flow/floorplan.tcl flow/macros.tcl flow/macros_row.tcl flow/pins.tcl flow/pin_order.tcl flow/pdn.tcl \
                    flow/regions.tcl flow/scan_swap.tcl
 SCAN_TCL        := flow/scan_place.tcl flow/scan_stitch.tcl
 PLACE_TCL       := flow/place.tcl
 REPORT_TCL      := flow/report.tcl flow/summary.tcl flow/congestion.tcl
 
-.PHONY: all synth floorplan scan place reports image congestion check-floorplan signoff signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 check-floorplan-final \
+.PHONY: all synth floorplan scan place reports image congestion check-floorplan signoff signoff-1.5 signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 check-floorplan-final \
         check-floorplan-bad model bench clean FORCE
 .DELETE_ON_ERROR:
 
@@ -85,9 +85,13 @@ synth: $(SYNTH_NETLIST)
 # PIN_SOURCE_DEF, where given, is an earlier layout whose pins this one keeps
 PIN_SOURCE_DEF  ?=
 export PIN_SOURCE_DEF
+# PIN_ORDER_DEF, where given, is an earlier layout whose order along every
+# edge this one keeps on a new outline
+PIN_ORDER_DEF   ?=
+export PIN_ORDER_DEF
 
-$(STAMPS)/floorplan: FORCE | $(SYNTH_NETLIST) $(PIN_SOURCE_DEF)
-	$(call stamp,$(SYNTH_NETLIST) $(PIN_SOURCE_DEF) $(FLOW_COMMON) $(FLOORPLAN_TCL) $(FLOW_SDC) $(CONSTRAINTS),$(STAGE_WORDS))
+$(STAMPS)/floorplan: FORCE | $(SYNTH_NETLIST) $(PIN_SOURCE_DEF) $(PIN_ORDER_DEF)
+	$(call stamp,$(SYNTH_NETLIST) $(PIN_SOURCE_DEF) $(PIN_ORDER_DEF) $(FLOW_COMMON) $(FLOORPLAN_TCL) $(FLOW_SDC) $(CONSTRAINTS),$(STAGE_WORDS))
 
 $(FLOORPLAN_DB): $(STAMPS)/floorplan
 	STAGE_DIR=$(BUILD_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
@@ -185,6 +189,8 @@ include eco/release_1_3.mk
 include eco/gating_bad.mk
 include eco/speed_grade.mk
 include eco/release_1_4.mk
+include eco/release_1_5.mk
+include flow/floorplan_check_1_5.mk
 include tests/grade/grade_tests.mk
 -include eco/grade_measure.mk
 include tb/grade.mk
@@ -198,6 +204,7 @@ include formal/egress_room.mk
 -include tools/equivalence.mk
 -include ci.mk
 -include tb/netlist.mk
+-include tb/reset_netlist.mk
 
 ifneq ($(wildcard tb/bench.mk),)
 include tb/bench.mk
@@ -220,7 +227,7 @@ SIGNOFF_JOBS  ?= 4
 # the release bars
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-1.3 signoff-1.4
+signoff: signoff-1.3 signoff-1.4 signoff-1.5
 
 signoff-1.3: gds eco-gds spare-gds rel12-gds rel12-synth rel13-pin-check rel13-gds rel13-handoff \
              rel13-clock-report rel13-checks occ-pulse
@@ -231,6 +238,12 @@ signoff-1.3: gds eco-gds spare-gds rel12-gds rel12-synth rel13-pin-check rel13-g
 signoff-1.4: signoff-1.3 rel14-gds rel14-handoff rel14-clock-report rel14-checks
 	signoff run $(REL14_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REL14_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory rel14-signoff-timing REL14_SIGNOFF_OUT=$(REL14_SIGNOFF_OUT)
+
+# Release 1.5 reads 1.3's final layout and netlist for its [frozen] and
+# equivalence checks
+signoff-1.5: rel13-gds rel15-gds rel15-handoff rel15-clock-report rel15-checks
+	signoff run $(REL15_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REL15_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory rel15-signoff-timing REL15_SIGNOFF_OUT=$(REL15_SIGNOFF_OUT)
 
 signoff-1.2: gds eco-gds spare-gds rel12-gds rel12-synth spare-frozen-check rel12-frozen-check \
              rel12-handoff rel12-clock-report rel12-checks occ-pulse

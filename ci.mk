@@ -35,14 +35,17 @@ ci-signoff:
 	$(MAKE) --no-print-directory rel13-source rel12-cases-check eco-cases-check
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci
 
-# Synthesis, floorplan, scan, placement and spare cells of releases 1.3 and
-# 1.4, and the constraint files at the base period against 1.3's own
+# Synthesis, floorplan, scan, placement and spare cells of releases 1.3, 1.4
+# and 1.5, whose layouts share the scripts, and the constraint files at the
+# base period against 1.3's own
 ci-place:
-	$(MAKE) --no-print-directory rel13-place rel14-place constraints-base-check
+	$(MAKE) --no-print-directory rel13-place rel14-place rel15-place constraints-base-check
 
-# Floorplan and scan settings held to the placed design
+# Floorplan and scan settings held to the placed designs of 1.3 and of 1.5's
+# tall outline
 ci-floorplan:
 	$(REL13_FLOW) check-floorplan
+	$(MAKE) --no-print-directory rel15-check-floorplan
 
 # The placed netlist against the 1.3 RTL
 ci-equivalence:
