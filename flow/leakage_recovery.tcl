@@ -159,6 +159,27 @@ foreach threshold $thresholds {
       incr reverted
     }
   }
+
+  # A swapped cell whose output slew passes the aim goes back as well
+  if {$leakage_slew_aim_ps ne ""} {
+    foreach inst $round {
+      if {![dict exists $swapped [$inst getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set pin [get_pins [iterm_name $iterm]]
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $leakage_slew_aim_ps} {
+          $inst swapMaster [$db findMaster [dict get $original [$inst getName]]]
+          dict unset swapped [$inst getName]
+          incr reverted
+          break
+        }
+      }
+    }
+  }
   puts [format "%s: %d swapped, %d back" $threshold [llength $round] $reverted]
 }
 

@@ -124,8 +124,10 @@ set eco_setup_margin 0.0
 set eco_hold_margin 3.0
 set eco_after_repair_scripts {}
 
-# Leakage recovery: endpoints whose fan-in cones keep their threshold
+# Leakage recovery: endpoints whose fan-in cones keep their threshold, and
+# the output slew in ps that a swapped cell may reach (empty: not checked)
 set leakage_kept_endpoints {}
+set leakage_slew_aim_ps {}
 
 # A release's own settings, read last
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {

@@ -65,3 +65,9 @@ set route_hold_margin -30.0
 # ECO: margins, and ingress hold cells taken to a lower threshold where their register misses setup
 set eco_hold_margin 2.0
 set eco_after_repair_scripts [list [file join [file dirname [file normalize [info script]]] ingress_hold_eco.tcl]]
+
+# Leakage recovery: output slew
+# The first sign-off of this layout found rebuffer733/Y at 320.2 ps against the 320 ps limit, after
+# leakage recovery had taken it from SLVT to RVT (332.4 ps on the flow's own extraction). A swap that
+# takes an output past 300 ps goes back.
+set leakage_slew_aim_ps 300.0
