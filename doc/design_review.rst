@@ -12,8 +12,9 @@ the risks of the XOFF hysteresis that release 1.1 adds, and rows 23 to 27
 those of XOFF_FORCE and the spare cells in release 1.2. A review of the
 release 1.3 plan, clock gating for power, gave rows 28 to 32, and its
 implementation the risks of rows 33 to 36. A review of the release 1.4
-plan, the speed grade at 1,088.64 MHz, gave rows 37 to 44. Every fix below is part of the
-specification. The last column names the testbench run (by its ``test=``
+plan, the speed grade at 1,088.64 MHz, gave rows 37 to 44, and a review of
+the release 1.5 plan, release 1.3's design on a tall outline, rows 45 to 49.
+Every fix below is part of the specification. The last column names the testbench run (by its ``test=``
 plusarg), the Murphi models (``make model``), a project check (its
 ``make`` target) or the run record (``runs/``) that covers the case, and
 says "not yet covered" where none does. ``make rel12-bench-bad`` builds
@@ -537,6 +538,48 @@ specification*, section Verification.
      - Hold at SS and FF in every mode; clk_tx's pulses stay at 1,607.5 ps
      - sign-off slack of the grade, ``make rel14-checks`` (capture pulses
        on the final netlist, run 26)
+   * - 45
+     - Release 1.5: the planned core of 2,966 sites by 897 rows has an
+       aspect of 1.512; only the die was inside 1.5, while utilization is
+       measured on the core
+     - medium
+     - A core of 2,980 sites by 893 rows (160.92 x 241.11 um, aspect
+       1.498) in a die of 165.24 x 245.43 um (aspect 1.485); the floorplan
+       check reads the aspect of both
+     - ``make rel15-check-floorplan`` and its bad copy with a core of
+       aspect 1.511 (``make check-floorplan-1.5-bad``), run 28
+   * - 46
+     - Release 1.5: the plan let clk_tx's shift insertion exceed its
+       functional one by the scan_clk feed, so shift would come to 327 to
+       343 ps and scan hops from clk_core to clk_tx leaves would need hold
+     - medium
+     - Each controller keeps equal feeds; the clk_tx functional feed is
+       padded to its scan_clk feed, and chains are stitched on arrivals
+       that are the same in both modes
+     - clock report of release 1.5 per domain, mode and corner, after the
+       tree and on the final layout; scan class of its hold cells (run 28)
+   * - 47
+     - Release 1.5: the risk table gave ``in_tready`` and the ONU ID
+       lengths from the nearer macros only
+     - minor
+     - The table carries the far lengths; each path is judged at placement
+       against release 1.3's classes
+     - ``make rel15-class-timing`` and ``make rel15-long-paths`` at
+       placement, global route and final (run 28)
+   * - 48
+     - Release 1.5: the row and the bank block were quoted without their
+       halos, so the west region is about 42 um, not 45.66 um
+     - minor
+     - Widths and the row's length are quoted with their halos; the clk_tx
+       controller stands east of the row's end
+     - floorplan check (controller cells east of the row and its halo) and
+       layout picture of run 28
+   * - 49
+     - Release 1.5: no core under the area cap with both aspects within 1.5
+       brings release 1.3's cells to 53.0%
+     - minor
+     - 53.1% with 1.3's cells is stated, within the check's 3 points
+     - utilization line of the floorplan check of release 1.5 (run 28)
 
 The review of the budgets found no fault in the boundary budgets (ingress
 343 ps, egress 920 ps), the SRAM read paths at SS, hold at FF, the grid's

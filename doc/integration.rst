@@ -229,6 +229,87 @@ followed by a clk_tx edge, about 6.5 ns (*Cotinga-DQB specification*,
 section Minimum length), which the 200 ns covers many times over.
 
 
+Release 1.5, the tall outline
+=============================
+
+Release 1.5 is release 1.3's design at 933.12 MHz for a chip that stacks
+its four per-port blocks in one column, between the traffic manager on the
+west and the framers on the east. Its register map, ID (0x0DB0_0102),
+ports, clocks and the order of the pins along every edge are 1.3's, and
+its sign-off proves the layout equal to 1.3's synthesized netlist. The
+outline and the pin positions are new:
+
+* Die 165.24 x 245.43 um (40,556 um2, aspect 1.485), core 160.92 x
+  241.11 um with a 2.16 um margin. The abstract
+  (``build/cotinga_dqb_1_5/handoff/cotinga_dqb.lef``) has this outline.
+* The supply pins are the M7 straps, at a 5.4 um pitch over the whole
+  die as in release 1.3, so the chip joins them from M8 the same way.
+* Signals route on M2 to M7. The north edge has no pins.
+
+Every signal pin is a 0.024 x 0.084 um shape at the die edge, on M4 on the
+west and east edges and on M5 on the south edge, at least six tracks
+(0.288 um) apart. Within each group the pins run from south to north, or
+from west to east, in release 1.3's order (section Pins).
+
+.. table:: Release 1.5, pin groups, run 29, um
+
+   =========================  ==========  ====  ===========================  ============================  =======
+   Interface                  Side        Pins  First pin                    Last pin                      Extent
+   =========================  ==========  ====  ===========================  ============================  =======
+   ``in_*`` inputs            west, M4     298  ``in_tvalid``, y 114.924     ``in_tdata[255]``, y 200.460   85.536
+   ``in_*`` outputs           west, M4      15  ``in_xoff[3]``, y 102.252    ``in_pause_on``, y 110.604      8.352
+   ``tx0_*``                  east, M4      29  ``tx0_tlast``, y 218.028     ``tx0_tuser[0]``, y 226.092     8.064
+   ``tx1_*``                  east, M4      29  ``tx1_tlast``, y 175.548     ``tx1_tuser[0]``, y 183.612     8.064
+   ``tx2_*``                  east, M4      29  ``tx2_tlast``, y 133.116     ``tx2_tuser[0]``, y 141.180     8.064
+   ``tx3_*``                  east, M4      29  ``tx3_tuser[0]``, y 90.636   ``tx3_tlast``, y 98.700         8.064
+   ``cfg_*``                  south, M5     77  ``cfg_wdata[25]``, x 3.084   ``cfg_wdata[31]``, x 69.468    66.384
+   Clocks                     south, M5      4  ``clk_cfg``, x 68.604        ``clk_tx``, x 153.084          84.480
+   Resets                     south, M5      3  ``rst_cfg_n``, x 56.220      ``rst_tx_n``, x 145.644        89.424
+   ``scan_out`` and controls  south, M5     20  ``scan_out[0]``, x 70.908    ``scan_domain[1]``, x 76.380    5.472
+   ``scan_in``                south, M5     16  ``scan_in[0]``, x 104.652    ``scan_in[9]``, x 113.676       9.024
+   =========================  ==========  ====  ===========================  ============================  =======
+
+The ingress inputs are centred on the height where the two bank rows meet
+(157.5 um), with ``in_tready`` at y 107.724 among the feedback pins below
+them. Each framer's group is centred on its quarter of the bank block's
+height, channel 0 at the top. ``clk_core`` is at x 81.612 and ``scan_clk``
+at x 83.628, beside the die's middle, ``rst_core_n`` at x 70.620, and
+``clk_tx`` over the east strip, above its controller.
+
+.. table:: Release 1.5, late clock arrival at the port registers, run 29, ps
+
+   ========  ======  =========  ==============  ==========  ==============
+   Clock     Corner  Func mean  Func range      Shift mean  Shift range
+   ========  ======  =========  ==============  ==========  ==============
+   clk_core  SS      281.2      275.0 to 284.7  282.5       276.3 to 286.1
+   clk_core  FF      170.9      166.5 to 173.4  170.8       166.5 to 173.3
+   clk_tx    SS      282.2      280.5 to 285.7  275.3       273.6 to 278.8
+   clk_tx    FF      166.4      165.0 to 168.8  163.2       161.8 to 165.6
+   ========  ======  =========  ==============  ==========  ==============
+
+The ingress port registers are the 298 flops that take ``in_*``, and the
+clk_tx figures are the 112 framers' output registers; capture gives func's
+figures. Each controller's two feeds are equal, so shift sees the same
+arrival as func within 7 ps. Whole trees reach every sink by 319.3 ps
+(clk_core, func) and 289.5 ps (clk_tx, func) at SS, with 73.0 and 9.2 ps of
+skew; the cell banks' clock pins lead the registers that drive them by
+about 45 ps and the other macros by about 32 ps. The spine reaches the
+neighbours' port flops at 350 ps at SS, so the chip should pad the block's
+clk_core feed by about 69 ps and its clk_tx feed by about 68 ps at SS, as
+section Clocks explains for release 1.3. The port budgets are release
+1.3's in every mode.
+
+On the workload at SS the block takes 55.84 mW, of which 48.74 mW is the
+macros' estimate, 7.10 mW the standard cells and 1.442 mW leakage, the
+same as release 1.3 within 0.01 mW. Static IR drop is 0.60% (3.8 mV) over
+the M7 supply pins (run 28). Setup at SS is +40.4 ps and hold at FF
++6.4 ps in the sign-off of run 28.
+
+The timing views, netlist, GDS, SPEF and spare map of release 1.5 are in
+``build/cotinga_dqb_1_5/handoff`` (``make rel15-handoff``), every timing
+model at 1,071.7 ps.
+
+
 Clocks
 ======
 

@@ -19,7 +19,10 @@ so its ports, registers, reset values and every cycle seen at the ports
 are 1.2's. Release 1.4, the speed grade, has the same ports, registers and
 reset values with clk_core at 1,088.64 MHz. Its 1 us tick counts 1,088.64
 core cycles, and DEQUEUE_COUNT and ENQUEUE_COUNT step one core cycle later
-after their event than in 1.3.
+after their event than in 1.3. Release 1.5 is release 1.3 on a taller
+outline: everything this document describes is 1.3's, and only the
+positions of the pins differ (*Cotinga-DQB integration notes*, section
+Release 1.5, the tall outline).
 
 
 Ports

@@ -10,8 +10,9 @@ values. Two of its margins are now derived from them and moved slightly
 (the resume margin of one tick plus 100 ns is 1,100.02 ns, and the pause
 timeout of 187 core cycles is 200.4 ns). Each later change is a patch in ``eco/`` that ``make``
 applies to a copy of those sources. The layouts of releases 1.1 and 1.2
-are ECOs on the layout before them, and releases 1.3 and 1.4 are new
-layouts with 1.2's pins, so building a later release never changes an
+are ECOs on the layout before them, releases 1.3 and 1.4 are new
+layouts with 1.2's pins, and release 1.5 is a new layout on a taller
+outline with 1.2's pin order, so building a later release never changes an
 earlier one. In run 20 a clean build of release 1.2's commit gave the final
 DEF of every earlier layout with the same SHA-256 sum as the builds before
 it.
@@ -29,6 +30,8 @@ Release      ID            Commit           Run       Change
 1.4          0x0DB0_0102   7812e1e          24 to 27  the speed grade, clk_core at
                                                       1,088.64 MHz, a new layout in 1.3's
                                                       place
+1.5          0x0DB0_0102   this commit      28, 29    release 1.3's design on a tall
+                                                      outline, 165.24 x 245.43 um
 ===========  ============  ===============  ========  ====================================
 
 The run records in ``runs/`` hold the report lines behind each figure
@@ -151,17 +154,6 @@ Router markers, drc, lvs               0, pass, pass (run 17)
 Mutants all / control, coverage        96.7% / 100%, 99.5% lines and 99.0%
                                        branches (run 17)
 =====================================  ======================================
-
-Closed with this release:
-
-* The hysteresis, checked to the cycle by the bench.
-* The surviving mutant, the inverted write clock of a queue-table macro,
-  is shown invisible at the ports by two proofs (``make mutant-proof``).
-* The paths through the macros are timed at the kit's own corner ratio as
-  well as at the sign-off derate, with positive slack in every class
-  (*Cotinga-DQB integration notes*, section Memory views).
-* The layout pictures show the floorplan by unit, the routed wires at the
-  same scale and the ECO's cells.
 
 The repair rounds ran at a setup margin of 100 ps, the worst setup slack
 of 1.0, so that the new paths would cost no margin. Our own extraction,
@@ -299,16 +291,6 @@ Mutants all / control, coverage        96.7% / 100%, 99.5% lines and 99.0%
                                        branches (run 19)
 =====================================  ======================================
 
-Closed with this release:
-
-* XOFF_FORCE, checked to the cycle by the bench, with twelve bad copies of
-  the register block that each fail (``make rel12-bench-bad``).
-* The fall of ``in_xoff`` behind a loaded framer, timed with and without
-  FORCE.
-* The register-write bound, now specified and checked.
-* The macro step of the surviving-mutant proof, now a formal proof of the
-  table macro's model (``make mutant-proof``).
-
 Two items belong to this layout alone. The metal-only ECO cost 61.6 ps of
 setup on the hysteresis path into ``in_xoff_q[0]``, because the spares are
 bound by distance and the nearest free OR2 lies 24 um off that path's wire.
@@ -396,9 +378,16 @@ after the two released patches, and ``eco/release_1_3.mk`` builds it with
 release 1.0's stages, the pins of 1.2 (``eco/pins_1_2.def``), spare cells
 after placement and leakage recovery after the repair rounds. Run 21
 measured 1.2's power, load duty and hold buffers, run 22 signed 1.3 off
-with ``--record``, and run 23 is the release run at commit 915cf15. The
-README gives its figures against 1.2's, and *Cotinga-DQB specification*,
-section Clock gates (release 1.3), the gating.
+with ``--record``, and run 23 is the release run at commit 915cf15. Its
+figures are in section Figures of releases 1.3 and 1.4, and *Cotinga-DQB
+specification*, section Clock gates (release 1.3), describes the gating.
+
+.. image:: ../runs/22_layout.png
+   :width: 400
+
+The final layout of release 1.3 by unit: ingress pins on the west edge,
+the four framers' ports on the east, the cell banks in two columns in the
+middle with the link and table memories to their west.
 
 After the release, the bench of 1.3 (in ``eco/clock_gating.patch``, whose
 RTL hunks are unchanged) gained three tests, stop_reset, held_limit_write
@@ -412,13 +401,28 @@ Release 1.4
 
 Release 1.4 is the speed grade: release 1.3's function with clk_core at
 1,088.64 MHz (918.6 ps), in a new layout on 1.3's outline, pins and power
-grid that a chip takes in 1.3's place. Release 1.3 stays the release for
-the 933.12 MHz chip. The sources are 1.3's with ``eco/core_tick.patch``
-(the tick parameter, run 25) and ``eco/speed_grade.patch`` applied after
-1.3's patches. The second patch sets the tick parameter to 108,864,
-registers the egress FIFO's room flag and stages the count strobes
-(*Cotinga-DQB specification*, section Speed grade (release 1.4)). The
-constraint files are 1.3's with the core period as a variable of the mode,
+grid that a chip takes in 1.3's place. Its ports, pin order, register map
+and ID 0x0DB0_0102 are 1.3's too, and so are clk_tx, clk_cfg and scan_clk.
+Release 1.3 stays the release for the 933.12 MHz chip. The sources are
+1.3's with ``eco/core_tick.patch`` (the tick parameter, run 25) and
+``eco/speed_grade.patch`` applied after 1.3's patches. The second patch
+makes the first two of the three changes from 1.3 (*Cotinga-DQB
+specification*, section Speed grade (release 1.4)), and the layout makes
+the third:
+
+* The migration controller's 1 us tick counts 1,088.64 core cycles (top
+  parameter ``CORE_CYCLES_PER_US_X100`` = 108,864).
+* The egress FIFO's room flag is a register, computed in the cycle before
+  from the write count after that cycle's write, so the beat path into the
+  FIFO starts at a flop. The count strobes of ENQUEUE_COUNT and
+  DEQUEUE_COUNT are registered, so the counts step a cycle later. Neither
+  adds a cycle to the latency.
+* The layout fixes hold at its cause: macros clocked ahead of the
+  registers that drive them, scan chains stitched again by clock arrival,
+  and one hold cell at each ingress register. It has 450 hold cells where
+  1.3 has 3,261 hold buffers (run 26).
+
+The constraint files are 1.3's with the core period as a variable of the mode,
 and at 1,071.7 ps they write exactly 1.3's constraints (``make
 constraints-base-check``). ``eco/release_1_4.mk`` builds it with 1.3's
 stages, ``flow/settings_1_4.tcl`` and the two scripts that it adds, which
@@ -427,16 +431,477 @@ threshold in the ECO rounds.
 
 Run 24 measured 1.3 at the grade's clock, run 25 made the bench run any
 core clock, run 26 built five layouts and signed the last off with
-``--record``, and run 27 is the release run. The README gives its figures
-beside 1.3's.
+``--record``, and run 27 is the release run at commit 7812e1e. From a
+clean clone with an empty build folder, ``make signoff`` with the release
+bars rebuilt every layout, every earlier final DEF unchanged, and gave
+SIGNOFF PASS on both releases. Section Figures of releases 1.3 and 1.4
+gives its figures beside 1.3's.
 
 Building release 1.4
 --------------------
 
 ``make rel14-gds`` builds the layout, ``make rel14-handoff`` its views,
-and ``make signoff`` signs off release 1.3 and then release 1.4
-(``signoff-1.4`` alone needs 1.3's final layout for its [frozen] check).
+and ``make signoff`` signs off release 1.3 and then release 1.4.
+``make signoff-1.4`` also runs 1.3's sign-off first, because its [frozen]
+check reads 1.3's final layout.
 ``make rel14-bench``, ``grade-tests`` and ``egress-room-proof`` run the
 locked bench on the grade's sources, its second bench and the proof of
 its room flag, each with a ``-bad`` target where one applies.
 
+
+
+Release 1.5
+===========
+
+Release 1.5 is release 1.3's design at 933.12 MHz in a new layout for a
+chip that stacks its four per-port blocks in one column and gives each a
+slot 1.5 times as tall as it is wide. The sources, patches, constraints,
+register map, ID 0x0DB0_0102, ports and clocks are 1.3's, and so is the
+order of the pins along every edge; the outline and the pin positions are
+new. Releases 1.3 and 1.4 stay released, and their layouts are unchanged.
+What differs from 1.3:
+
+* The die is 165.24 x 245.43 um (core 160.92 x 241.11 um, aspects 1.485
+  and 1.498). The bank block stands under the north edge and the link and
+  table memories form one row of three facing pairs under it
+  (*Cotinga-DQB specification*, section Tall outline (release 1.5)).
+* Pins keep release 1.3's order, mapped onto the new edges, and each
+  framer's group sits on its quarter of the bank block's height
+  (*Cotinga-DQB integration notes*, section Release 1.5, the tall outline).
+* Hold is fixed at its cause with release 1.4's steps at 1.3's clock. The
+  cell banks lead their drivers by about 45 ps, trimmed by pads so that
+  clk_core's skew stays at 73.0 ps, the clock controllers' feeds are level,
+  and the layout does no repair on global routes, which misjudged the
+  upper banks' clock by about 30 ps. It has 363 hold cells where 1.3 has
+  3,261 hold buffers.
+
+``eco/release_1_5.mk`` builds it from 1.3's source copy with
+``flow/settings_1_5.tcl``, and ``flow/pin_order.tcl`` takes the pin order
+from ``eco/pins_1_2.def``, the table that release 1.3 placed its pins
+from. Run 28 built eleven layouts and signed the last off with
+``--record``, and run 29 is the release run.
+
+======================================  ==============  ====================================
+Target                                  Specification   Release 1.5, run 28
+======================================  ==============  ====================================
+Setup, every mode, SS with 5% OCV       slack >= 0      +40.4 ps (func and capture), shift
+                                                        +789.9 ps
+Hold, every mode, SS and FF             slack >= 0      +6.4 ps (FF, capture)
+Insertion, each fast domain, every      <= 350 ps       clk_core 320.7 ps (shift), clk_tx
+mode, SS                                                289.5 ps
+After the tree stage, every mode, SS    aim 335 ps      clk_core 319.9 ps, clk_tx 315.0 ps
+Skew, each fast domain, every mode      <= 80 ps        clk_core 73.0 ps, clk_tx 9.2 ps
+SLVT share of cells                     <= 28%          1.1%
+Utilization                             53%             51.4% placed, 52.3% routed
+Aspect of the die and of the core       1 to 1.5        1.485, 1.498
+Static IR drop per rail                 <= 3%           0.60% (3.8 mV)
+Latency, line rate                      <= 16, 100%     11 cycles, 100.00%
+Scan chains                             16 within 5%    621 to 622 flops
+Size                                    about 50,000    38,928 at placement, 41,976 final
+Hold cells                                              363 (macro pins 0, scan 27, ports
+                                                        303, crossings 33)
+Router markers, DRC, LVS                none            0, pass, pass
+Power on the workload, SS                               55.843 mW (macros 48.741, standard
+                                                        cells 7.101, leakage 1.4417)
+======================================  ==============  ====================================
+
+Building release 1.5
+--------------------
+
+``make rel15-gds`` builds the layout, ``make rel15-handoff`` its views,
+``make rel15-checks`` the floorplan, scan, capture and reset checks on its
+final netlist, and ``make signoff-1.5`` its sign-off, which reads release
+1.3's final layout and netlist. ``make rel15-clock-report-tree``,
+``rel15-class-timing`` and ``rel15-long-paths`` give the figures by which
+the floorplan was judged. ``make check-floorplan-1.5-bad`` and ``make
+reset-x-netlist-bad`` must fail.
+
+Figures of releases 1.3 and 1.4
+===============================
+
+The figures of release 1.3 are those of run 22, and of release 1.4 those
+of run 26, unless the row names another run. Release 1.4 is timed at
+918.6 ps with 27.6 ps of setup uncertainty, its macros' power at 7/6 of
+the specification's. Timing rests on the macros' typical-only views, so
+paths through a macro carry twice the cells' derate.
+
+====================================  ==============  ====================================  ======================================
+Target                                Specification   Release 1.3                           Release 1.4, speed grade
+====================================  ==============  ====================================  ======================================
+Setup, every mode, SS with 5% OCV     slack >= 0      +33.0 ps (func and capture), shift    +6.1 ps (func and capture, an ingress
+and 3% uncertainty                                    +792.7 ps                             input), shift +610.6 ps
+Hold, every mode, SS and FF, 8 ps     slack >= 0      +8.9 ps (FF)                          +5.7 ps (FF, capture)
+uncertainty
+Insertion, each fast domain through   <= 350 ps       clk_core 316.6 ps, clk_tx 288.4 ps    clk_core 306.6 ps, clk_tx 318.0 ps
+its controller, every mode, SS                                                              (shift)
+Skew, each fast domain, every mode    <= 80 ps        clk_core 43.3 ps, clk_tx 9.9 ps       clk_core 44.1 ps, clk_tx 9.2 ps
+SLVT share of cells                   <= 28%          0.6%                                  2.2%
+Utilization (cells, taps and macros   53%             51.1% placed, 53% routed              51.1% placed, 52.2% routed
+over the core)
+Die aspect                            1 to 1.5        1.074 (208.872 x 194.400 um)          the same
+Signal layers                         M1 to M7        M1 to M7                              the same
+Static IR drop per rail               <= 3%           0.94% (5.9 mV)                        1.09% (6.9 mV)
+Ingress to channel FIFO, empty        <= 16 core      11 (bench figure, an upper bound)     11
+queue, idle channel                   cycles
+Line rate through one migration       100%            100.00%                               100.00%
+with 20 us tuning
+Scan chains                           16, lengths     16 of 621 to 622 flops (0.16%)        the same
+                                      within 5%
+Size                                  about 50,000    38,772 at placement, 44,722 final     38,835 at placement, 42,250 final
+                                      placed
+                                      instances
+Hold cells                                            3,261                                 450
+Router markers, DRC, LVS              none            0 router markers, drc and lvs pass    the same
+Mutants caught, all and control       85%, 70%        96.7%, 100% (run 25)                  96.7%, 100%
+Line and branch coverage              90%             99.8%, 99.2% (run 25)                 99.8%, 99.2%
+====================================  ==============  ====================================  ======================================
+
+Both releases are below the plan's 50,000 instances: the clock gates of
+1.3 took out about 7,600 hold multiplexers, and the grade's hold fixes
+need about 2,800 fewer hold cells than 1.3's buffers. Nothing was padded.
+
+Power is taken on the testbench's workload run at SS, the corner of the
+locked limits. The macros have no power views of their own, so their share
+is an estimate from their typical views and their stated figures. The
+grade's power rises with its clock and has no target of its own.
+
+=============================  ====================  ====================  ====================
+Power on the workload, SS      Target of 1.3         Release 1.3           Release 1.4
+=============================  ====================  ====================  ====================
+Whole block                                          55.848 mW             64.745 mW
+The ten macros, estimate                             48.733 mW             56.621 mW (at 7/6)
+Standard cells                 at most 75% of 1.2's  7.115 mW (47.3%)      8.124 mW
+Leakage                        no more than 1.2's    1.4409 mW             1.4776 mW
+=============================  ====================  ====================  ====================
+
+The figures of release 1.3 come from run 22, the whole sign-off with
+``--record`` on the layout of commit a4da798, which the release commit
+915cf15 rebuilt unchanged in run 23. Run 25 signed the same layout off
+with the bench for any core clock, and its mutant and coverage figures are
+those in the table. The figures of release 1.4 come from run 26, the
+sign-off with ``--record`` on the layout of commit f66aa0b, which run 27
+rebuilt unchanged from a clean clone. ``runs/README.rst`` lists every run.
+
+
+Closed items by release
+=======================
+
+Closed in release 1.1
+---------------------
+
+* The hysteresis, checked to the cycle by the bench.
+* The surviving mutant, the inverted write clock of a queue-table macro,
+  is shown invisible at the ports by two proofs (``make mutant-proof``).
+* The paths through the macros are timed at the kit's own corner ratio as
+  well as at the sign-off derate, with positive slack in every class
+  (*Cotinga-DQB integration notes*, section Memory views).
+* The layout pictures show the floorplan by unit, the routed wires at the
+  same scale and the ECO's cells.
+
+Closed in release 1.2
+---------------------
+
+* XOFF_FORCE, checked to the cycle by the bench, with twelve bad copies of
+  the register block that each fail (``make rel12-bench-bad``).
+* The fall of ``in_xoff`` behind a loaded framer, timed with and without
+  FORCE.
+* The register-write bound, now specified and checked.
+* The macro step of the surviving-mutant proof, now a formal proof of the
+  table macro's model (``make mutant-proof``).
+
+Closed in release 1.3
+---------------------
+
+* Clock gates on 7,623 of the 9,947 flops, through 603 gates, each on its
+  group's own 1.2 load condition, so the layout is proved equal to 1.2's
+  netlist register by register and keeps 1.2's ports, pins, pin order and
+  outline (run 22). Standard-cell power fell to 47% of 1.2's.
+* The clock scripts pass through the gates, and the clock report fails on
+  a layout whose gates are left unsized (``make rel13-clock-report-bad``).
+* Thirteen bad copies of the power patch each fail their named check
+  (``make rel13-bench-bad``).
+* The test-mode table of the integration notes now says that the chip must
+  tie ``scan_en`` low in functional mode.
+
+After the release, in the bench and the proofs:
+
+* The whole bench passes on the grade's sources at 918.6 ps with the tick
+  parameter at 1,088.64 (``make grade-bench``: line rate 100.00%, latency
+  11 cycles, migration gap 20,429.6 ns for 20 us), and a block left at
+  933.12 under that clock fails the tuning-time check (``make
+  grade-bench-bad``).
+* A core reset alone clears four stop flags set before it (test=stop_reset),
+  and the stop flags' gate without its reset term fails that test and
+  test=release_1_3 (review row 35).
+* The edge at which a HELD_LIMIT write lands is timed (test=held_limit_write,
+  edge 5, as for the other register writes).
+* Behind a loaded framer each drain's count is read and checked
+  (test=loaded_drains, 28 drains).
+* The mutant of slot 7's ``fifo_cleared`` index, which survived one draw,
+  is equivalent: the four channels' ``fifo_cleared`` agree in every cycle
+  (``make fifo-cleared-proof``). The proofs of the table's write-clock
+  survivor pass on 1.3's sources (``make rel13-mutant-proof``).
+
+Closed in release 1.4
+---------------------
+
+These were closed in run 26.
+
+* The prefetch's class, -87.5 ps at placement in run 24, meets at
+  +28.9 ps at sign-off. Its first placement missed by 56.6 ps from the
+  clear handshake's state, which now sits in the same register as the
+  room flag, placed between the serializer and the FIFO.
+* Hold at its cause, class by class against run 24's count: macro pins
+  1,614 to 51, scan 803 to 34, ports 673 to 330, crossings 153 to 35.
+* A proof that the grade's FIFO never writes over an unread beat nor reads
+  an unwritten one, at any clock ratio (``make egress-room-proof``), which
+  a copy with the flag from the older write count fails.
+* A second bench for the new logic (test=stalled_framer and
+  test=count_strobes in ``tests/grade/``), each test failing on its bad
+  copy (``make grade-tests-bad``).
+* The constraint files take the core period as a variable of the mode and
+  give exactly 1.3's constraints at 1,071.7 ps (``make
+  constraints-base-check``), so run 24's text rewrite is gone.
+
+Closed in release 1.5
+---------------------
+
+* A layout of release 1.3's design on a slot 1.5 times as tall as it is
+  wide: die and core within an aspect of 1.5 (1.485 and 1.498), 52.3%
+  utilization, SIGNOFF PASS (run 28).
+* The floorplan check reads several settings files, both aspects, the row
+  arrangement and each edge's pin order, and fails on a core of aspect
+  1.511 and on a turned link memory.
+* Each clock controller's two feeds are level, chosen from a set of pad
+  cells; after the tree stage every fast tree is within the 335 ps aim in
+  every mode.
+* Hold cells by class meet release 1.4's counts as aims: macro pins 0,
+  scan 27, ports 303 and crossings 33 (1.4: 51, 34, 330, 35).
+* The four-state reset run also runs on a layout's final netlist
+  (``make reset-x-netlist``), and fails on a copy with a lost reset term.
+* Leakage recovery can keep output slews under an aim, which release 1.5
+  uses after its first sign-off found one buffer 0.2 ps over the limit.
+
+
+Open items and known weaknesses
+===============================
+
+Open in release 1.5
+-------------------
+
+* clk_core's skew is 73.0 ps against the 80 ps ceiling, because the cell
+  banks are clocked about 45 ps ahead of the registers that drive them. A
+  smaller lead brings back hold cells at their write data (102 at 50 ps
+  with the lower banks one buffer up, 494 at the mean-based 32 ps).
+* Hold at FF keeps +6.4 ps, the least of the current releases.
+* The layout does no repair on global routes, since they put the upper
+  banks' clock about 30 ps late at FF. Setup and hold are mended by the
+  ECO rounds on extracted parasitics, and two classes forecast below zero
+  from global routes before closing at +39.4 ps and +131.5 ps.
+* The early sign-off runs in CI on release 1.3's placement only. On 1.5's
+  placement it ran once, in run 28.
+* Release 1.5 has 41,976 cells against the plan's about 50,000, for the
+  same reason as release 1.3. Nothing was padded.
+
+Open in release 1.4
+-------------------
+
+* Two hold classes miss the plan's aims. Crossings have 35 buffers against
+  under 30, all margin from the tree and routing stages' repair. Two of
+  the 298 ingress bits carry a second buffer, added in the shift ECO round
+  because shift times those pins against scan_clk, which the tree stage's
+  sizing does not see.
+* The ingress inputs are the grade's worst paths (+6.1 ps at SS). Their
+  hold cells were sized on the tree stage's placement estimates, and the
+  ECO step only lowers their threshold.
+* The proof of the room flag found that a core reset shorter than four
+  rounds of a core edge and a tx edge can leave the FIFO's clear handshake
+  out of step. The handshake is release 1.3's, unchanged, and the proof
+  ran on 1.4's FIFO only. The specification's 200 ns minimum covers it,
+  and its minimum-length table now says so.
+* The proof models each synchronizer as two ideal flops and leaves out
+  the test modes.
+* The second bench's count_strobes test does not catch the strobe
+  registers losing their reset, which changes nothing at the ports (the
+  strobes stay low in reset). Its bad copy holds the strobes through reset
+  instead.
+
+Known weaknesses carried between releases
+-----------------------------------------
+
+These were open in release 1.2 or 1.3 and still are.
+
+* Every path through a macro rests on its typical-only view. At the kit's
+  own corner ratio every class of 1.3 keeps positive slack (97.9 ps of
+  setup on the link-memory read, 31.7 ps of hold), but real memory views
+  may differ, and the grade has not been timed so (*Cotinga-DQB
+  integration notes*, section Memory views).
+* The hold margin at FF is small: 8.9 ps in release 1.3, 5.7 ps in 1.4.
+* The DRC deck of the sign-off command checks a random sample of 84 of
+  the die's 420 windows, so windows that no draw has reached are unchecked.
+* No chip-level grid has been joined to the M7 supply pins yet.
+* The hand-off SPEF comes from our own extraction, which lies within
+  3 ps of the sign-off command's. The timing reports that ``make signoff``
+  adds to the hand-off use the sign-off run's own parasitics.
+* The Liberty models leave out the clock-crossing exceptions given with
+  ``-to`` and turn the port bounds from the resets, ``scan_en`` and
+  ``scan_in`` into plain setup arcs, and their output arcs carry no derate.
+  The integration notes give the figures and what the chip restates.
+* Spare cells and spare flops are outside the scan chains, so their faults
+  are unobservable until a change uses them.
+* The bench case of the stale egress beat after a core reset covers one
+  channel, one tuning time and a beat taken about 100 core cycles after
+  initialization. A beat taken in the cycle that the FIFO clear ends rests
+  on the migration model alone.
+* The proof that the table's write-clock mutant is invisible at the ports
+  takes some steps from reading the RTL (*Formal checks*,
+  ``formal/README.rst``), and its initialization proof abstracts the other
+  clock domains.
+* The flow's shift sessions hold the test enables of 504 of 1.3's 603
+  gates at 0. The trace misses the 99 behind inverter pairs of the
+  ``scan_en`` tree. No register went untimed (runs 22 and 26), and
+  sign-off times shift from its own constraints.
+* test=held_limit_write takes the edges from a change of room to a hold
+  (12) from a move and applies them to the HELD_LIMIT write, on the
+  specification's word that both enter the one fit test.
+* In test=release_1_3 the block's registers that have no reset start each
+  test with the previous test's values, not the simulator's zeros. Its
+  per-test watchdog, and its guard against register accesses still queued
+  at a restart, have not been seen to fail.
+* The bench places resets in each state of a migration by delays in ns,
+  so at 918.6 ps the early states are about 14% shorter in cycles.
+* The fifo_cleared proof models each synchronizer as two flops. In silicon
+  two channels can pulse up to about 5.4 ns apart, which the design does
+  not depend on, since each slot reads its own channel's bit.
+* The whole-design equivalence run gives no answer on a grade netlist
+  against the RTL at the wrong tick rate within 600 s (the first differing
+  tick comes about 930 cycles after reset). The migration controller's own
+  proof fails on it, as it must (``make core-tick-proof-bad``).
+
+
+Building and checking
+=====================
+
+Each release section above gives the targets of its own build. The
+commands below cover the current releases and the project's checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make ci``
+     - The test command (section What CI covers)
+   * - ``make rel13-place``
+     - Synthesis, floorplan, scan, placement and spare cells of release
+       1.3, with reports
+   * - ``make rel13-gds``
+     - Its clock trees, routing, ECO rounds, leakage recovery, final
+       timing and GDS
+   * - ``make handoff``
+     - The hand-off views of every release (GDS, netlist, abstract LEF,
+       Liberty of each mode at SS, TT and FF, SPEF per corner, the
+       constraints of every mode, timing per mode and corner, the
+       capture-pulse log of the final netlist), then a check that none is
+       missing or empty
+   * - ``make signoff``
+     - Every layout to GDS, the project's own checks, the hand-off views,
+       the sign-off command on ``signoff/cotinga_dqb_1_3.toml`` and then on
+       ``signoff/cotinga_dqb_1_4.toml``, each followed by the timing
+       reports on its run's parasitics. ``SIGNOFF_FLAGS=--release`` applies
+       the release bars, and ``--record`` renews ``runs/signoff.csv``.
+       ``make signoff-1.3`` runs release 1.3's alone, and ``signoff-1.4``
+       runs 1.3's before its own
+   * - ``make timing-table``, ``make risk-paths``
+     - After ``make signoff``, setup, hold and endpoints per mode, corner
+       and clock, and the floorplan's risk paths
+   * - ``make bench``
+     - The testbench runs in Verilator
+   * - ``make mutant-proof``
+     - The proofs that the surviving mutant changes nothing at the ports
+   * - ``make rel13-mutant-proof``
+     - The same proofs on the 1.3 sources
+   * - ``make fifo-cleared-proof``
+     - The proof that the four egress FIFOs of 1.3 pulse ``cleared`` in the
+       same cycles
+   * - ``make model``
+     - The Murphi models of the migration messages and the queue pipeline
+       (needs the Debian package rumur), outside CI
+   * - ``make rel13-clock-report``, ``make rel13-checks``
+     - Insertion and skew per domain, mode and corner, checks of floorplan,
+       scan shift, capture pulses and reset
+   * - ``make rel13-gating``
+     - Worst setup and hold at the gates' enables
+   * - ``make rel13-bench``, ``make rel13-bench-bad``
+     - The locked bench on the 1.3 sources, and the bad copies of the power
+       patch
+   * - ``make core-tick-proof``
+     - The speed grade's sources at the default tick against release 1.3
+       (the migration controller's RTL, and 1.3's netlist against the whole
+       grade RTL)
+   * - ``make grade-bench``, ``make grade-bench-bad``
+     - The whole bench on the grade's sources at 918.6 ps, and the block
+       left at the old tick under that clock
+   * - ``make grade-timing``
+     - The grade through synthesis and placement at 918.6 ps, and setup by
+       path class beside release 1.3
+   * - ``make rel14-place``, ``make rel14-gds``
+     - Release 1.4 through placement, and its clock trees, routing, ECO
+       rounds, leakage recovery and GDS
+   * - ``make rel14-bench``
+     - The locked bench on release 1.4's sources at 918.6 ps
+   * - ``make grade-tests``, ``make grade-tests-bad``
+     - The grade's second bench, and its bad copies
+   * - ``make egress-room-proof``
+     - The proof of release 1.4's FIFO room flag, and its bad copy
+       (``-bad``)
+   * - ``make constraints-base-check``
+     - The constraint files at 1,071.7 ps against release 1.3's, as the
+       timer writes them in every mode
+   * - ``make rel14-clock-report``, ``make rel14-checks``
+     - Insertion and skew, and the checks of floorplan, scan shift, capture
+       pulses and reset, of release 1.4
+   * - ``make rel14-class-timing``
+     - Setup by path class at placement, on global routes and final, beside
+       release 1.3
+   * - ``make rel14-hold-causes``
+     - The causes of release 1.4's hold cells per class
+   * - ``make hold-causes``
+     - The causes of release 1.3's hold buffers at FF per class of endpoint
+       (macro pins, scan hops, ports, crossings), from its final layout and
+       the sign-off run's parasitics
+   * - ``make signoff-1.2``, ``signoff-1.1``, ``-1.0``
+     - The earlier releases' own sign-offs
+
+Stage results go to ``build/`` (make it a link to a cache folder). Each
+stage runs again only when the content of its inputs changes. Each
+project check was seen to fail on a bad input, and most have a ``-bad``
+target that repeats it (``clock-report-bad``, ``rel13-clock-report-bad``,
+``check-floorplan-bad``, ``check-slvt-bad``, ``scan-shift-bad``,
+``occ-pulse-netlist-bad``, ``mutant-proof-bad``,
+``rel13-mutant-proof-bad``, ``fifo-cleared-proof-bad``,
+``macro-margin-bad``, ``check-handoff-bad``, ``hold-causes-bad``,
+``core-tick-proof-bad``, ``grade-bench-bad``, ``grade-tests-bad``,
+``egress-room-proof-bad``, ``constraints-base-check-bad``).
+
+What CI covers
+--------------
+
+``make ci`` runs six steps, each even after an earlier one failed, and
+counts them. These are the sign-off command's lock, design, bench, mutant
+and coverage checks on release 1.3's sources with the case files of 1.1
+and 1.2, the flows of releases 1.3 and 1.4 through placement and spare
+cells with the constraint files checked against 1.3's, the floorplan
+check, the equivalence of 1.3's placed netlist with its RTL, the speed
+grade's tick proof, the locked bench and the second bench on release
+1.4's sources at 918.6 ps, the proofs of the grade's room flag and of the
+FIFO clears, and the early sign-off run of 1.3's constraints.
+
+CI leaves the rest to ``make signoff``, which builds every final layout
+and checks timing at every corner on the sign-off parasitics, DRC, LVS, IR
+drop and power with its goals, the clock trees, [frozen] and equivalence
+(1.3 against release 1.2, 1.4 against 1.3's outline and pins and its own
+synthesized netlist), scan shift and capture pulses on the final
+netlists, the four-state reset, the hand-off views and the record check.
+The final layouts are built only there.

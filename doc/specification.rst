@@ -1434,6 +1434,63 @@ columns and both bank columns, and the cells under it are fed by M5 straps
 from the M6 straps above and below it. M5 and M7 carry the routes along the
 stack.
 
+Tall outline (release 1.5)
+--------------------------
+
+Release 1.5 puts release 1.3's design in a slot 1.5 times as tall as it is
+wide, for a chip that stacks its four per-port blocks in one column. Both
+the die and the core must stay within an aspect of 1.5, the die within
+40,605 um2, and the utilization at 53% within the check's 3 points. With
+1.3's margin of 2.16 um, a core of 2,980 sites by 893 rows is 160.92 x
+241.11 um (aspect 1.498, 38,799 um2), in a die of 165.24 x 245.43 um
+(aspect 1.485, 40,556 um2). 1.3's cells, taps and macros (20,607 um2) fill
+53.1% of that core. No taller core under the area cap brings them to
+exactly 53.0%, and a core of 2,966 sites by 897 rows, whose die is inside
+1.5, is itself 1.512.
+
+The width decides the arrangement. The east strip (20 um) and the bank
+block (two 33.25 um columns and the 28 um channel, 98.5 um with its side
+halos) leave about 42 um to the west, too little for 1.3's two memory
+columns and the ingress strip (about 67 um). The height has room under the
+banks, so the link and table memories move there:
+
+* The bank block stands against the east strip and the north edge, with
+  1.3's orientations. The upper banks' top is the highest multiple of the
+  2.16 um macro grid under the core's top (1.59 um below it), and the two
+  bank rows meet at 157.5 um, where the M6 bus band crosses both columns.
+* The link and table memories form one row of three facing pairs under the
+  block: the left column's link memories, the table halves, then the right
+  column's link memories. In each pair the west macro is mirrored, so both
+  pin edges face the pair's 20 um channel, and the table pair's channel is
+  centred on the die's middle (x = 82.62 um). Neighbouring pairs stand back
+  to back, one halo apart, so the row is 122 um long with its halos and
+  46 um high. The queue pipeline sits in the table pair's channel and the
+  free lists in the link pairs' channels.
+* The row stands on a south strip of 10 um (its halo at 13.1 um above the
+  die's bottom), which takes the register port, test and reset port cells
+  and both clock controllers. About 12 um between the row's halo and the
+  bank block's carries the pipeline's connections north.
+* The west region, about 42 um wide north of the row, holds the ingress
+  strip and its port region, the staging registers, the allocator, the
+  schedulers and the migration unit. The ingress pins span 90 um centred on
+  the bus band (112.6 to 202.6 um) and the feedback pins the 16 um below.
+* The four egress groups and their slices of the east strip share the
+  bank block's height (73.4 to 243.3 um, 42.5 um a slice, channel 0 at the
+  top), so no prefetch beat runs further along the strip from the bus band
+  than in 1.3. The clk_tx controller stays at the strip's south end, east
+  of the row.
+
+Every edge keeps 1.3's pin order. The pins of release 1.3's table are
+mapped onto the new edges: the west edge moves with the bus band, each
+framer's group is centred on its slice, and the south edge is stretched
+between the clock pins, which stand by the rules above (clk_core and
+scan_clk at the middle, clk_cfg 14 um west of it, clk_tx over the east
+strip). Neighbours are then pushed apart to six tracks.
+
+The rails beside the table halves' long edges get no M5 strap within the
+table grid's halo, so release 1.5's table grid reaches no further than the
+macros.
+
 Power grid
 ----------
 
@@ -1872,6 +1929,12 @@ SLVT 2.2%, 16 chains of 621 to 622 flops and 450 hold cells, with line
 rate 100.00%, latency 11 cycles and mutants and coverage as above (run
 26, rebuilt unchanged in run 27). The README compares it with release
 1.3.
+
+Release 1.5, release 1.3's design on the tall outline, gives setup
++40.4 ps (func and capture), hold +6.4 ps (FF), 41,976 cells, 52.3%,
+aspects of 1.485 (die) and 1.498 (core), SLVT 1.1%, 16 chains of 621 to
+622 flops and 363 hold cells, and runs release 1.3's RTL, so its bench,
+mutant and coverage figures are 1.3's (run 28).
 
 The line rate is the lowest channel's share of framer-ready clk_tx cycles
 that carried a beat. Every bench run above passes with the testbench and

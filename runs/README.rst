@@ -244,3 +244,12 @@ slow corner in the modes named, in ps. Area is standard cells and taps.
      - 4 over the adjusted capacity at global route, with free tracks
      - 0
      - 6,970
+   * - 28 tall outline layout
+     - release 1.5 on a die of 165.24 x 245.43 um, eleven layouts, hold at
+       its cause, SIGNOFF PASS with ``--record``
+     - +40.4 (SS, func and capture)
+     - 0
+     - +6.4 (FF)
+     - 0 at global route (75 tracks at the first placement)
+     - 0
+     - 6,989

@@ -45,6 +45,21 @@ cotinga_dqb_1_4,setup_slack_ns,0.006061
 cotinga_dqb_1_4,synth_cells,35343
 cotinga_dqb_1_4,timed_endpoints,76521
 cotinga_dqb_1_4,wire_length_um,578508
+cotinga_dqb_1_5,bench_ingress_latency_cycles,11
+cotinga_dqb_1_5,bench_line_rate_pct,100
+cotinga_dqb_1_5,cell_area_um2,6989
+cotinga_dqb_1_5,core_area_um2,38799.4
+cotinga_dqb_1_5,die_area_um2,40554.9
+cotinga_dqb_1_5,excepted_endpoints,22424
+cotinga_dqb_1_5,exceptions,29
+cotinga_dqb_1_5,hold_slack_ns,0.006421
+cotinga_dqb_1_5,max_delays_ns,6.0717
+cotinga_dqb_1_5,period_ns,1.0717
+cotinga_dqb_1_5,power_mw,55.8428
+cotinga_dqb_1_5,setup_slack_ns,0.040362
+cotinga_dqb_1_5,synth_cells,35279
+cotinga_dqb_1_5,timed_endpoints,76354
+cotinga_dqb_1_5,wire_length_um,660744
 cotinga_dqb_spares,bench_ingress_latency_cycles,11
 cotinga_dqb_spares,bench_line_rate_pct,100
 cotinga_dqb_spares,cell_area_um2,8022.05
