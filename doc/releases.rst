@@ -30,7 +30,7 @@ Release      ID            Commit           Run       Change
 1.4          0x0DB0_0102   7812e1e          24 to 27  the speed grade, clk_core at
                                                       1,088.64 MHz, a new layout in 1.3's
                                                       place
-1.5          0x0DB0_0102   this commit      28, 29    release 1.3's design on a tall
+1.5          0x0DB0_0102   72877a1          28, 29    release 1.3's design on a tall
                                                       outline, 165.24 x 245.43 um
 ===========  ============  ===============  ========  ====================================
 
@@ -479,7 +479,10 @@ What differs from 1.3:
 ``flow/settings_1_5.tcl``, and ``flow/pin_order.tcl`` takes the pin order
 from ``eco/pins_1_2.def``, the table that release 1.3 placed its pins
 from. Run 28 built eleven layouts and signed the last off with
-``--record``, and run 29 is the release run.
+``--record``, and run 29 is the release run at commit 72877a1: from a
+clean clone, ``make signoff`` with the release bars rebuilt every layout,
+every earlier final DEF unchanged, and gave SIGNOFF PASS on releases 1.3,
+1.4 and 1.5.
 
 ======================================  ==============  ====================================
 Target                                  Specification   Release 1.5, run 28
@@ -698,8 +701,8 @@ Open in release 1.5
   banks' clock about 30 ps late at FF. Setup and hold are mended by the
   ECO rounds on extracted parasitics, and two classes forecast below zero
   from global routes before closing at +39.4 ps and +131.5 ps.
-* The early sign-off runs in CI on release 1.3's placement only. On 1.5's
-  placement it ran once, in run 28.
+* The early sign-off runs in CI on release 1.3's placement only, to keep
+  CI near 20 minutes. On 1.5's placement it passed in run 28.
 * Release 1.5 has 41,976 cells against the plan's about 50,000, for the
   same reason as release 1.3. Nothing was padded.
 

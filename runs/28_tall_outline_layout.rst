@@ -304,10 +304,10 @@ reset-x-netlist-bad`` fails, as it must, on a copy in which channel 0's
 What was not run
 ----------------
 
-* The early sign-off (``--early``) ran once on attempt 2's placed DEF:
-  every check but the lock passed; the lock failed because this run had
-  edited a locked make file at the time, since undone. CI runs it on
-  release 1.3's placement only.
+* The early sign-off (``--early``) ran on attempt 2's placed DEF, where
+  every check but the lock passed (this run had edited a locked make file
+  at the time, since undone), and on the release's placed DEF, where all
+  five passed. CI runs it on release 1.3's placement only.
 * The ingress forecast of the class table counts the hold cells twice;
   no separate forecast without them was made.
 * Attempt 3 and attempt 8 produced no layout. Attempt 1 has no hold-cell

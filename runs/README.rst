@@ -253,3 +253,12 @@ slow corner in the modes named, in ps. Area is standard cells and taps.
      - 0 at global route (75 tracks at the first placement)
      - 0
      - 6,989
+   * - 29 release 1.5
+     - every layout to GDS, SIGNOFF PASS with the release bars on 1.3, 1.4
+       and 1.5, every hand-off view, clean clone
+     - +40.4 (1.5, SS)
+     - 0
+     - +6.4 (1.5, FF)
+     - 0 at global route
+     - 0
+     - 6,989
