@@ -6,10 +6,12 @@ folder, 8 threads::
 
     make signoff SIGNOFF_FLAGS=--release THREADS=8
 
-From the empty folder to the last step took 158 minutes, three sign-offs of about 25 to 38 minutes each among them; for its first 20 minutes CI and an early sign-off of release 1.5 ran beside it. It built every
-layout, signed off releases 1.3, 1.4 and 1.5 with the release bars, one
-after the other, and timed each on its sign-off run's parasitics. Release
-1.5's checks and verdicts::
+From the empty folder to the last step took 158 minutes, with three
+sign-offs of 25 to 38 minutes each; for its first 20 minutes CI and an
+early sign-off of release 1.5 ran beside it. It built every layout, signed
+off releases 1.3, 1.4 and 1.5 with the release bars, one after the other,
+and timed each on its sign-off run's parasitics. Release 1.5's checks and
+the three verdicts::
 
     handoff: 53 views in build/cotinga_dqb_1_5/handoff, 0 faults
     check_floorplan: 53 passed, 0 failed
@@ -25,9 +27,8 @@ after the other, and timed each on its sign-off run's parasitics. Release
 
 Releases 1.3 and 1.4 passed their record checks with 18 of 18 and 17 of
 17 items. The record check compares each release's figures with its
-recorded rows:
-release 1.3's with run 22's, 1.4's with run 26's and 1.5's with run 28's.
-All passed, so the changed floorplan, tree, routing and leakage scripts
+recorded rows, release 1.3's with run 22's, 1.4's with run 26's and 1.5's
+with run 28's. All passed, so the changed floorplan, tree, routing and leakage scripts
 moved no recorded figure of 1.3 or 1.4. Every final DEF has the SHA-256
 sum of the builds before it, release 1.5's that of run 28:
 
