@@ -14,6 +14,9 @@ RTL_FILES       ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(o
 FLOW_SDC        ?= constraints/flow.sdc
 MODES           := func shift capture
 CONSTRAINTS     := $(wildcard constraints/*.sdc constraints/*.tcl)
+# The memory macros whose views the layout's make steps read (a release
+# with other memories gives its own list)
+MACRO_MASTERS   ?= fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64
 
 include tools/flow.mk
 
@@ -48,7 +51,7 @@ endif
 # from the clock trees on
 LAYOUT_SCRIPTS  ?=
 FLOW_COMMON     := flow/settings.tcl flow/common.tcl $(LAYOUT_SETTINGS)
-FLOORPLAN_TCL   := flow/floorplan.tcl flow/macros.tcl flow/macros_row.tcl flow/pins.tcl flow/pin_order.tcl flow/pdn.tcl \
+FLOORPLAN_TCL   := flow/floorplan.tcl flow/macros.tcl flow/macros_row.tcl flow/macros_pairs.tcl flow/pins.tcl flow/pin_order.tcl flow/pdn.tcl \
                    flow/regions.tcl flow/scan_swap.tcl
 SCAN_TCL        := flow/scan_place.tcl flow/scan_stitch.tcl
 PLACE_TCL       := flow/place.tcl
@@ -145,7 +148,7 @@ $(REPORTS)/congestion.txt: $(STAMPS)/reports
 
 $(REPORTS)/congestion.png: $(REPORTS)/congestion.txt scripts/congestion_map.py
 	$(PYTHON) scripts/congestion_map.py --guides $(REPORTS)/route.guide --def $(BUILD_DIR)/place.def \
-	  --lef $(foreach master,fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(master).lef) \
+	  --lef $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef) \
 	  --out $@
 
 reports: $(foreach mode,$(MODES),$(REPORTS)/timing_$(mode).txt) $(REPORTS)/summary.txt \
@@ -190,6 +193,7 @@ include eco/gating_bad.mk
 include eco/speed_grade.mk
 include eco/release_1_4.mk
 include eco/release_1_5.mk
+include eco/release_1_6.mk
 include flow/floorplan_check_1_5.mk
 include tests/grade/grade_tests.mk
 -include eco/grade_measure.mk

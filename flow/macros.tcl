@@ -10,11 +10,18 @@ set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
 set core_height [expr {$core_y1 - $core_y0}]
 
-set banks [instances_of fakeram7_256x256]
+# A cell bank is one macro, or two halves in the pair arrangement
+if {$macro_arrangement eq "pairs"} {
+  set banks [instances_of $bank_half_master]
+  set bank_count 8
+} else {
+  set banks [instances_of fakeram7_256x256]
+  set bank_count 4
+}
 set links [instances_of fakeram7_256x32]
 set tables [instances_of fakeregfile_128x64]
-if {[llength $banks] != 4 || [llength $links] != 4 || [llength $tables] != 2} {
-  error "macros: expected 4 banks, 4 link memories and 2 table halves,\
+if {[llength $banks] != $bank_count || [llength $links] != 4 || [llength $tables] != 2} {
+  error "macros: expected $bank_count bank macros, 4 link memories and 2 table halves,\
     found [llength $banks], [llength $links] and [llength $tables]"
 }
 
@@ -37,15 +44,19 @@ proc place_fixed {inst x y orientation} {
 if {$macro_arrangement eq "row"} {
   source [file join $flow_dir macros_row.tcl]
 } else {
-  # Cell banks: pins are on the west edge in R0, so the left column is
-  # mirrored and every pin edge faces the channel
-  lassign [master_size [lindex $banks 0]] bank_width bank_height
-  set bank_right_x [expr {$core_x1 - $east_strip - $bank_width}]
-  set bank_left_x [expr {$bank_right_x - $bank_channel - $bank_width}]
-  lassign [snap_to_rows $core_x0 [expr {$core_y0 + ($core_height - 2 * $bank_height) / 2.0}]] - bank_y
-  foreach inst $banks x [list $bank_left_x $bank_left_x $bank_right_x $bank_right_x] \
-      row {0 1 0 1} orientation {MY MY R0 R0} {
-    place_fixed $inst $x [expr {$bank_y + $row * $bank_height}] $orientation
+  if {$macro_arrangement eq "pairs"} {
+    source [file join $flow_dir macros_pairs.tcl]
+  } else {
+    # Cell banks: pins are on the west edge in R0, so the left column is
+    # mirrored and every pin edge faces the channel
+    lassign [master_size [lindex $banks 0]] bank_width bank_height
+    set bank_right_x [expr {$core_x1 - $east_strip - $bank_width}]
+    set bank_left_x [expr {$bank_right_x - $bank_channel - $bank_width}]
+    lassign [snap_to_rows $core_x0 [expr {$core_y0 + ($core_height - 2 * $bank_height) / 2.0}]] - bank_y
+    foreach inst $banks x [list $bank_left_x $bank_left_x $bank_right_x $bank_right_x] \
+        row {0 1 0 1} orientation {MY MY R0 R0} {
+      place_fixed $inst $x [expr {$bank_y + $row * $bank_height}] $orientation
+    }
   }
 
   # Link and table memories: each column holds a table half between two link

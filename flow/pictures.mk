@@ -6,7 +6,7 @@ PICTURE_DIR    ?= $(REPORTS)/pictures
 PICTURE_WIDTH  ?= 1200
 PICTURE_LEFS   ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                  $(foreach master,fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(master).lef)
+                  $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
 # A file of instance names, one a line, and name prefixes to highlight
 PICTURE_NAMES  ?=
 PICTURE_PREFIX ?=

@@ -9,7 +9,7 @@ PLACE_SPARES_REPORTS  := $(REPORTS)/place_spares
 PLACE_SPARES_MAP      := $(BUILD_DIR)/spare_map.csv
 PLACE_SPARES_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                          $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                         $(foreach master,fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(master).lef)
+                         $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
 # Spares farther than this from their grid places (um) are placed again
 # with the design's cells near by free to give way
 SPARE_REACH           ?= 10.0

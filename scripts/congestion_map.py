@@ -13,7 +13,7 @@ import numpy as np
 LAYERS = {"M2": ("H", 0.036), "M3": ("V", 0.036), "M4": ("H", 0.048),
           "M5": ("V", 0.048), "M6": ("H", 0.064), "M7": ("V", 0.064)}
 MACRO_BLOCKED = {"M2", "M3", "M4"}
-MACROS = ("fakeram7_256x256", "fakeram7_256x32", "fakeregfile_128x64")
+MACROS = ("fakeram7_256x256", "fakeram_256x128", "fakeram7_256x32", "fakeregfile_128x64")
 
 
 def read_guides(path):

@@ -1,0 +1,39 @@
+# Layout settings of release 1.6, release 1.3's function with two 256x128
+# memories per cell bank on release 1.3's outline, read after the common ones
+
+# Libraries: the bank halves take the place of the 256x256 memory
+set bank_half_master fakeram_256x128
+set macro_masters [list $bank_half_master fakeram7_256x32 fakeregfile_128x64]
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# Floorplan: macro arrangement
+# Each bank is a facing pair with its own channel; the link and table columns keep release 1.3's places.
+# A pair channel takes 534 pins per 84 um of height, against 1,046 in 1.3's single channel.
+set macro_arrangement pairs
+set pair_channel 16.0
+
+# Clock trees: hold at its cause, with the steps of releases 1.4 and 1.5
+set cts_before_repair_scripts [list [file join [file dirname [file normalize [info script]]] hold_at_cause.tcl]]
+set macro_clock_lead_ps 32.0
+set macro_clock_max_levels 3
+set scan_hop_tolerance_ps 1.0
+set ingress_hold_ladder {
+  HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
+  HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R
+}
+set cts_hold_margin 5.0
+
+# Routing and ECO: no hold margin beyond what the final check needs
+set route_hold_margin -0.5
+set eco_hold_margin 2.0
+
+# ECO: ingress hold cells taken to a lower threshold where their register misses setup
+set eco_after_repair_scripts [list [file join [file dirname [file normalize [info script]]] ingress_hold_eco.tcl]]
+
+# Leakage recovery: a swap that takes an output past 300 ps of slew goes back
+set leakage_slew_aim_ps 300.0
