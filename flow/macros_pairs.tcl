@@ -21,10 +21,18 @@ if {[llength $half_low] != 4 || [llength $half_high] != 4} {
 
 lassign [master_size [lindex $banks 0]] bank_width bank_height
 set right_high_x [expr {$core_x1 - $east_strip - $bank_width}]
-set right_low_x [expr {$right_high_x - $pair_channel - $bank_width}]
+set right_low_x [expr {$right_high_x - $right_pair_channel - $bank_width}]
 set left_high_x [expr {$right_low_x - 2 * $macro_halo - $bank_width}]
-set left_low_x [expr {$left_high_x - $pair_channel - $bank_width}]
+set left_low_x [expr {$left_high_x - $left_pair_channel - $bank_width}]
 lassign [snap_to_rows $core_x0 [expr {$core_y0 + ($core_height - 2 * $bank_height) / 2.0}]] - bank_y
+
+# The gap between the link columns' halos and the block's
+set link_east_x [expr {$core_x0 + $ingress_strip + 2 * [lindex [master_size [lindex $links 0]] 0] + $queue_channel}]
+set bank_gap [expr {$left_low_x - $link_east_x - 2 * $macro_halo}]
+if {$bank_gap < $bank_gap_min} {
+  error [format "macros: %.2f um between the link columns and the bank block, below %.2f um" $bank_gap $bank_gap_min]
+}
+puts [format "macros: %.2f um between the link columns and the bank block" $bank_gap]
 
 # Bank b sits in column b / 2 and row b % 2
 foreach low $half_low high $half_high bank {0 1 2 3} {

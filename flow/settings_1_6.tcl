@@ -13,9 +13,13 @@ foreach master $macro_masters {
 
 # Floorplan: macro arrangement
 # Each bank is a facing pair with its own channel; the link and table columns keep release 1.3's places.
-# A pair channel takes 534 pins per 84 um of height, against 1,046 in 1.3's single channel.
+# A pair channel takes 534 pins per 84 um of height, against 1,046 in 1.3's single channel. The queue
+# pipeline between the link columns needs the room west of the block that 1.3 left it, less the 8.4 um
+# that the pairs add.
 set macro_arrangement pairs
-set pair_channel 16.0
+set left_pair_channel 16.0
+set right_pair_channel 16.0
+set bank_gap_min 12.0
 
 # Clock trees: hold at its cause, with the steps of releases 1.4 and 1.5
 set cts_before_repair_scripts [list [file join [file dirname [file normalize [info script]]] hold_at_cause.tcl]]
