@@ -195,6 +195,7 @@ include eco/release_1_4.mk
 include eco/release_1_5.mk
 include eco/release_1_6.mk
 include flow/floorplan_check_1_5.mk
+include flow/floorplan_check_1_6.mk
 include tests/grade/grade_tests.mk
 -include eco/grade_measure.mk
 include tb/grade.mk

@@ -56,8 +56,8 @@ puts "[llength $port_buffers] port buffers"
 # registers. We take their clock pins off and hang them on the register tree
 # once it stands.
 set macro_clocks [macro_clock_iterms]
-if {[llength $macro_clocks] != 12} {
-  error "expected 12 macro clock pins, found [llength $macro_clocks]"
+if {[llength $macro_clocks] != $macro_clock_pins} {
+  error "expected $macro_clock_pins macro clock pins, found [llength $macro_clocks]"
 }
 foreach iterm $macro_clocks {
   $iterm disconnect

@@ -97,6 +97,9 @@ set sync_first_stage *.stage1_q*
 set place_density 0.62
 set setup_margin 0.0
 
+# Clock trees: macro clock pins, one on each memory and two on each table half
+set macro_clock_pins 12
+
 # Clock trees: repair margins, and a release's own steps between the tree and repair
 set cts_setup_margin 10.0
 set cts_hold_margin 10.0

@@ -21,6 +21,9 @@ set left_pair_channel 16.0
 set right_pair_channel 16.0
 set bank_gap_min 12.0
 
+# Clock trees: eight bank clock pins in place of four
+set macro_clock_pins 16
+
 # Clock trees: hold at its cause, with the steps of releases 1.4 and 1.5
 set cts_before_repair_scripts [list [file join [file dirname [file normalize [info script]]] hold_at_cause.tcl]]
 set macro_clock_lead_ps 32.0

@@ -17,7 +17,7 @@ BANK = "fakeram7_256x256"
 LINK = "fakeram7_256x32"
 TABLE = "fakeregfile_128x64"
 SOUTH_PORTS = ("cfg_", "scan_", "clk_", "rst_")
-ARRANGEMENTS = ("columns", "row")
+ARRANGEMENTS = ("columns", "row", "pairs")
 INGRESS_PORTS = ("in_tdata*", "in_tkeep*", "in_tuser*", "in_tlast", "in_tvalid")
 FEEDBACK_PORTS = ("in_tready", "in_xoff*", "in_pause_*")
 FEEDBACK_SPAN = 16.0
@@ -25,6 +25,10 @@ TX_CONTROLLER = "u_occ_tx."
 ROW_ORDER = ("g_bank[0].u_link_bank.u_macro", "g_bank[1].u_link_bank.u_macro",
              "g_table[0].u_table.u_macro", "g_table[1].u_table.u_macro",
              "g_bank[2].u_link_bank.u_macro", "g_bank[3].u_link_bank.u_macro")
+PAIR_HALVES = ("u_macro_low", "u_macro_high")
+PAIR_CHANNEL_RANGE = (12.0, 20.0)
+PIN_GRID = 2.16
+PIN_EDGE_DEPTH = 0.1
 
 
 class Failure(Exception):
@@ -71,14 +75,29 @@ def arrangement_of(settings):
     return arrangement
 
 
+def bank_master(settings):
+    if arrangement_of(settings) != "pairs":
+        return BANK
+    if "bank_half_master" not in settings:
+        raise Failure("settings lack bank_half_master")
+    return settings["bank_half_master"]
+
+
+def macro_masters(settings):
+    return (bank_master(settings), LINK, TABLE)
+
+
 def read_lef_sizes(platform_dir):
     sizes = {}
     kinds = {}
+    pin_spans = {}
     files = glob.glob(os.path.join(platform_dir, "lef", "*.lef"))
     if not files:
         raise Failure(f"no LEF files under {platform_dir}/lef")
     for path in files:
         master = None
+        pin = None
+        spans = {}
         with open(path) as handle:
             for line in handle:
                 words = line.split()
@@ -88,7 +107,21 @@ def read_lef_sizes(platform_dir):
                     sizes.setdefault(master, (float(words[1]), float(words[3])))
                 elif master and len(words) >= 2 and words[0] == "CLASS":
                     kinds.setdefault(master, " ".join(words[1:]).rstrip(" ;"))
-    return sizes, kinds
+                elif master and len(words) >= 2 and words[0] == "PIN":
+                    pin = {"use": "SIGNAL", "x": []}
+                elif pin is not None and len(words) >= 2 and words[0] == "USE":
+                    pin["use"] = words[1]
+                elif pin is not None and len(words) >= 5 and words[0] == "RECT":
+                    pin["x"] += [float(words[1]), float(words[3])]
+                elif pin is not None and words[:1] == ["END"] and len(words) >= 2:
+                    # Signal pins only: the power pins run across the whole macro
+                    if pin["use"] in ("SIGNAL", "CLOCK") and pin["x"]:
+                        count, low, high = spans.get(master, (0, float("inf"), float("-inf")))
+                        spans[master] = (count + 1, min(low, min(pin["x"])), max(high, max(pin["x"])))
+                    pin = None
+        for master, span in spans.items():
+            pin_spans.setdefault(master, span)
+    return sizes, kinds, pin_spans
 
 
 def section(text, name):
@@ -228,10 +261,13 @@ def macros_of(design, master):
     return [component for component in design["components"] if component["master"] == master]
 
 
-def check_macros(design, settings, sizes, results):
-    macros = [component for component in design["components"] if component["master"] in (BANK, LINK, TABLE)]
-    counts = {master: len(macros_of(design, master)) for master in (BANK, LINK, TABLE)}
-    results.append((counts == {BANK: 4, LINK: 4, TABLE: 2}, f"macros {counts}"))
+def check_macros(design, settings, sizes, pin_spans, results):
+    masters = macro_masters(settings)
+    bank = masters[0]
+    pairs = arrangement_of(settings) == "pairs"
+    macros = [component for component in design["components"] if component["master"] in masters]
+    counts = {master: len(macros_of(design, master)) for master in masters}
+    results.append((counts == {bank: 8 if pairs else 4, LINK: 4, TABLE: 2}, f"macros {counts}"))
     for macro in macros:
         results.append((macro["status"] in ("FIXED", "FIRM"),
                         f"{macro['name']} is {macro['status']}"))
@@ -240,6 +276,13 @@ def check_macros(design, settings, sizes, results):
         for other, other_box in boxes[index + 1:]:
             if overlaps(box, other_box):
                 results.append((False, f"{name} overlaps {other}"))
+
+    if pairs:
+        block_west = check_pairs(design, settings, sizes, pin_spans, macros_of(design, bank), results)
+        if block_west is not None:
+            check_link_columns(design, sizes, block_west, results)
+            check_link_places(design, settings, sizes, results)
+        return
 
     # Bank block: west column mirrored, east column not, pin edges facing one channel
     banks = macros_of(design, BANK)
@@ -268,16 +311,125 @@ def check_macros(design, settings, sizes, results):
         check_row(design, settings, sizes, banks, results)
         return
 
+    check_link_columns(design, sizes, columns[0], results)
+
+
+def check_link_columns(design, sizes, block_west, results):
     # Link and table memories west of the banks, the two columns facing each other
     small = macros_of(design, LINK) + macros_of(design, TABLE)
     small_columns = sorted({round(macro["x"], 2) for macro in small})
-    results.append((len(small_columns) == 2 and small_columns[1] < columns[0],
+    results.append((len(small_columns) == 2 and small_columns[1] < block_west,
                     f"link and table memories in {len(small_columns)} columns west of the banks"))
     if len(small_columns) == 2:
         for macro in small:
             facing_east = round(macro["x"], 2) == small_columns[0]
             good = (macro["orient"] in MIRRORED) == facing_east
             results.append((good, f"{macro['name']} {macro['orient']} faces the queue logic"))
+
+
+def check_link_places(design, settings, sizes, results):
+    core_x0 = design["die"][0] + number(settings, "core_margin")
+    link_width = sizes[LINK][0]
+    west = core_x0 + number(settings, "ingress_strip")
+    wanted = [west, west + link_width + number(settings, "queue_channel")]
+    found = sorted({round(macro["x"], 3) for macro in macros_of(design, LINK) + macros_of(design, TABLE)})
+    tolerance = number(settings, "site_width") + 0.0005
+    good = len(found) == 2 and all(abs(here - there) <= tolerance for here, there in zip(found, wanted))
+    results.append((good, "link and table columns at x " + " and ".join(f"{x:.2f}" for x in found)
+                    + f", as in the columns arrangement ({wanted[0]:.2f} and {wanted[1]:.2f})"))
+
+
+def pin_reach(component, sizes, pin_spans):
+    _, low, high = pin_spans[component["master"]]
+    width = sizes[component["master"]][0]
+    if component["orient"] in MIRRORED:
+        return component["x"] + width - high, component["x"] + width - low
+    return component["x"] + low, component["x"] + high
+
+
+def check_pairs(design, settings, sizes, pin_spans, halves, results):
+    halo = number(settings, "macro_halo")
+    by_name = {plain(half["name"]): half for half in halves}
+    names = [f"g_bank[{bank}].u_cell_bank.{half}" for bank in range(4) for half in PAIR_HALVES]
+    missing = [name for name in names if name not in by_name]
+    if missing:
+        results.append((False, "bank halves missing: " + " ".join(missing)))
+        return None
+    low = [by_name[f"g_bank[{bank}].u_cell_bank.u_macro_low"] for bank in range(4)]
+    high = [by_name[f"g_bank[{bank}].u_cell_bank.u_macro_high"] for bank in range(4)]
+    low_boxes = [box_of(half, sizes) for half in low]
+    high_boxes = [box_of(half, sizes) for half in high]
+
+    # The halves' signal pins, clock included, along one edge
+    master = low[0]["master"]
+    if master not in pin_spans:
+        raise Failure(f"no signal pins of {master} in its LEF")
+    count, west, east = pin_spans[master]
+    results.append((west >= 0.0 and east <= PIN_EDGE_DEPTH,
+                    f"{count} signal pins of {master} on its west edge in R0, x {west:.3f} to {east:.3f}"))
+
+    # Each bank a facing pair: the low half mirrored on the west, so that both pin edges face the channel
+    for bank in range(4):
+        label = f"g_bank[{bank}].u_cell_bank"
+        low_pins = pin_reach(low[bank], sizes, pin_spans)
+        high_pins = pin_reach(high[bank], sizes, pin_spans)
+        facing = (low[bank]["orient"] == "FN" and high[bank]["orient"] == "N"
+                  and low_boxes[bank][2] <= high_boxes[bank][0] and abs(low[bank]["y"] - high[bank]["y"]) < 0.005
+                  and low_pins[0] >= low_boxes[bank][2] - PIN_EDGE_DEPTH
+                  and high_pins[1] <= high_boxes[bank][0] + PIN_EDGE_DEPTH)
+        results.append((facing, f"{label} halves face their channel: "
+                                f"low {low[bank]['orient']} at x {low_boxes[bank][0]:.2f}, "
+                                f"high {high[bank]['orient']} at x {high_boxes[bank][0]:.2f}"))
+        side = "left" if bank < 2 else "right"
+        wanted = number(settings, f"{side}_pair_channel")
+        channel = high_boxes[bank][0] - low_boxes[bank][2]
+        narrowest, widest = PAIR_CHANNEL_RANGE
+        good = abs(channel - wanted) <= 1.0 and narrowest - 0.005 <= channel <= widest + 0.005
+        results.append((good, f"{label} channel {channel:.2f} um ({side}_pair_channel {wanted:g}, "
+                              f"{narrowest:.0f} to {widest:.0f} allowed)"))
+
+    # Banks 0 and 1 in the left pair column, 2 and 3 in the right one
+    stacked = all(abs(low[lower]["x"] - low[lower + 1]["x"]) < 0.005
+                  and abs(high[lower]["x"] - high[lower + 1]["x"]) < 0.005
+                  and low[lower]["y"] < low[lower + 1]["y"] for lower in (0, 2))
+    results.append((stacked and low_boxes[0][0] < low_boxes[2][0],
+                    f"pair columns: g_bank[0] under g_bank[1] from x {low_boxes[0][0]:.2f}, "
+                    f"g_bank[2] under g_bank[3] from x {low_boxes[2][0]:.2f}"))
+    meeting = low_boxes[2][0] - high_boxes[0][2]
+    tolerance = number(settings, "site_width") + 0.0005
+    results.append((abs(meeting - 2 * halo) <= tolerance,
+                    f"pair columns back to back, {meeting:.2f} um apart (two {halo:.0f} um halos)"))
+    core_x1 = design["die"][2] - number(settings, "core_margin")
+    east_strip = core_x1 - max(high_boxes[2][2], high_boxes[3][2])
+    results.append((abs(east_strip - number(settings, "east_strip")) <= 1.0, f"east strip {east_strip:.2f} um"))
+
+    # Two rows across both pair columns, centred on the core as the single banks are
+    lower_row = {round(half["y"], 3) for bank in (0, 2) for half in (low[bank], high[bank])}
+    upper_row = {round(half["y"], 3) for bank in (1, 3) for half in (low[bank], high[bank])}
+    height = sizes[low[0]["master"]][1]
+    level = len(lower_row) == 1 and len(upper_row) == 1
+    bottom, top = min(lower_row), max(upper_row)
+    pitch = top - bottom
+    # Rows stand on the 2.16 um pin grid, so the upper row may lie up to one step above the lower one's top
+    results.append((level and height - 0.005 <= pitch <= height + PIN_GRID + 0.005,
+                    "bank rows at y " + " ".join(f"{y:.2f}" for y in sorted(lower_row | upper_row))
+                    + f", {pitch - height:.2f} um between them"))
+    core_y0 = design["die"][1] + number(settings, "core_margin")
+    core_y1 = design["die"][3] - number(settings, "core_margin")
+    middle = (bottom + top + height) / 2.0
+    core_middle = (core_y0 + core_y1) / 2.0
+    results.append((abs(middle - core_middle) <= PIN_GRID / 2.0 + 0.005,
+                    f"bank block at y {bottom:.2f} to {top + height:.2f}, middle {middle:.2f}, "
+                    f"core middle {core_middle:.2f}"))
+
+    # Room for the queue pipeline between the link columns and the block
+    link_east = max(box_of(macro, sizes)[2] for macro in macros_of(design, LINK) + macros_of(design, TABLE))
+    block_west = min(box[0] for box in low_boxes + high_boxes)
+    gap = block_west - link_east - 2 * halo
+    minimum = number(settings, "bank_gap_min")
+    results.append((gap >= minimum - 0.005,
+                    f"{gap:.2f} um between the link columns' halos and the bank block's (at least {minimum:.1f})"))
+    return block_west
 
 
 def plain(name):
@@ -337,8 +489,9 @@ def check_row(design, settings, sizes, banks, results):
 
 def check_keepouts(design, settings, sizes, results, final=False):
     halo = number(settings, "macro_halo")
-    macros = [component for component in design["components"] if component["master"] in (BANK, LINK, TABLE)]
-    cells = [component for component in design["components"] if component["master"] not in (BANK, LINK, TABLE)]
+    masters = macro_masters(settings)
+    macros = [component for component in design["components"] if component["master"] in masters]
+    cells = [component for component in design["components"] if component["master"] not in masters]
     intruders = 0
     for macro in macros:
         x0, y0, x1, y1 = box_of(macro, sizes)
@@ -355,15 +508,19 @@ def check_keepouts(design, settings, sizes, results, final=False):
         print("SKIP pin-side keep-outs: placement aids, removed before fill")
     for macro in macros if not final else []:
         x0, y0, x1, y1 = box_of(macro, sizes)
-        pin_x = x1 if macro["orient"] in MIRRORED else x0
+        mirrored = macro["orient"] in MIRRORED
+        pin_x = x1 if mirrored else x0
+        # Only a blockage on the pin side counts, because a narrow channel
+        # brings the facing macro's keep-out within reach as well
         found = [blockage for blockage in design["blockages"]
                  if 0 < blockage["density"] < 100
+                 and (blockage["box"][0] >= pin_x - 0.005 if mirrored else blockage["box"][2] <= pin_x + 0.005)
                  and min(abs(blockage["box"][0] - pin_x), abs(blockage["box"][2] - pin_x)) <= halo + keepout
                  and blockage["box"][1] <= y0 + 0.5 and blockage["box"][3] >= y1 - 0.5]
         results.append((len(found) == 1, f"{macro['name']} pin-side keep-out"))
 
-    # M6 bus bands over both bank columns, free of straps
-    banks = macros_of(design, BANK)
+    # M6 bus bands over every bank column, free of straps
+    banks = macros_of(design, masters[0])
     band = number(settings, "bus_band_height")
     columns = {}
     for bank in banks:
@@ -560,12 +717,12 @@ def main():
         if not args.platform:
             raise Failure("PLATFORM_DIR is not set")
         settings = read_settings(args.settings)
-        sizes, kinds = read_lef_sizes(args.platform)
+        sizes, kinds, pin_spans = read_lef_sizes(args.platform)
         design = read_def(args.def_file)
         arrangement = arrangement_of(settings)
         check_die(design, settings, results)
         check_utilization(design, settings, sizes, kinds, results)
-        check_macros(design, settings, sizes, results)
+        check_macros(design, settings, sizes, pin_spans, results)
         check_keepouts(design, settings, sizes, results, args.final)
         check_pins(design, settings, results)
         if arrangement == "row":
