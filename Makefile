@@ -194,6 +194,7 @@ include eco/speed_grade.mk
 include eco/release_1_4.mk
 include eco/release_1_5.mk
 include eco/release_1_6.mk
+include eco/bank_pairs_checks.mk
 include flow/floorplan_check_1_5.mk
 include flow/floorplan_check_1_6.mk
 include tests/grade/grade_tests.mk
