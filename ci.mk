@@ -35,21 +35,24 @@ ci-signoff:
 	$(MAKE) --no-print-directory rel13-source rel12-cases-check eco-cases-check
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci
 
-# Synthesis, floorplan, scan, placement and spare cells of releases 1.3, 1.4
-# and 1.5, whose layouts share the scripts, and the constraint files at the
-# base period against 1.3's own
+# Synthesis, floorplan, scan, placement and spare cells of one release of
+# each macro arrangement, since the layouts share the scripts: 1.3's columns
+# (1.4 has the same), 1.5's row and 1.6's bank pairs. The constraint files at
+# the base period against 1.3's own.
 ci-place:
-	$(MAKE) --no-print-directory rel13-place rel14-place rel15-place constraints-base-check
+	$(MAKE) --no-print-directory rel13-place rel15-place rel16-place constraints-base-check
 
-# Floorplan and scan settings held to the placed designs of 1.3 and of 1.5's
-# tall outline
+# Floorplan and scan settings held to the placed designs of the three
+# arrangements
 ci-floorplan:
 	$(REL13_FLOW) check-floorplan
-	$(MAKE) --no-print-directory rel15-check-floorplan
+	$(MAKE) --no-print-directory rel15-check-floorplan rel16-check-floorplan
 
-# The placed netlist against the 1.3 RTL
+# The placed netlist against the 1.3 RTL, and 1.6's RTL against 1.3's with
+# its bank wrapper checked apart
 ci-equivalence:
 	$(REL13_FLOW) equivalence EQUIVALENCE_RTL="$(REL13_RTL)"
+	$(MAKE) --no-print-directory rel16-rtl-equiv rel16-wrapper-check
 
 # The speed grade: its tick equal to 1.3's at the default, the locked bench
 # and the second bench on release 1.4's RTL at 918.6 ps, the proof of its

@@ -119,12 +119,12 @@ rel16-signoff-timing:
 rel16-hold-causes: rel16-gds
 	$(MAKE) --no-print-directory hold-causes HOLD_CAUSES_DIR=$(REL16_DIR)/hold_causes HOLD_CAUSES_LAYOUT=$(REL16_DIR) \
 	  HOLD_CAUSES_SIGNOFF=$(REL16_SIGNOFF_OUT) HOLD_CAUSES_SETTINGS="flow/settings.tcl $(REL16_SETTINGS)" \
-	  MACRO_MASTERS="$(REL16_MACROS)"
+	  LAYOUT_SETTINGS=$(REL16_SETTINGS) MACRO_MASTERS="$(REL16_MACROS)"
 
 # Pictures of the 1.6 layout at release 1.0's scale
 rel16-pictures: rel16-gds
 	$(MAKE) --no-print-directory pictures PICTURE_DEF=$(REL16_DIR)/final.def PICTURE_DIR=$(REL16_REPORTS)/pictures \
-	  MACRO_MASTERS="$(REL16_MACROS)"
+	  LAYOUT_SETTINGS=$(REL16_SETTINGS) MACRO_MASTERS="$(REL16_MACROS)"
 
 handoff: rel16-handoff
 

@@ -354,9 +354,10 @@ puts "scan restitch: hops to a later clock (over $scan_hop_tolerance_ps ps) $ear
 
 # Ingress hold cells
 # Each ingress port register takes one cell at its input, the first of the
-# ladder that brings its hold slack at FF to the tree stage's margin. The
-# ladder rises by delay at FF, and at each step takes the threshold with the
-# least delay at SS for it, since that delay comes off the input's setup.
+# ladder that brings its hold slack at FF to the ladder's margin (the tree
+# stage's, unless ingress_hold_margin gives one). The ladder rises by delay
+# at FF, and at each step takes the threshold with the least delay at SS for
+# it, since that delay comes off the input's setup.
 proc fast_hold_slack {pin} {
   set paths [find_timing_paths -path_delay min -corner FF -to [get_pins $pin]]
   if {[llength $paths] == 0} {
@@ -376,6 +377,7 @@ foreach port [get_ports in_* -filter "direction == input"] {
   }
 }
 set ingress_pins [lsort -unique $ingress_pins]
+set ladder_margin [expr {$ingress_hold_margin ne "" ? $ingress_hold_margin : $cts_hold_margin}]
 set hold_cells [dict create]
 set rung 0
 set short $ingress_pins
@@ -383,7 +385,7 @@ while {[llength $short] > 0 && $rung < [llength $ingress_hold_ladder]} {
   set master [lindex $ingress_hold_ladder $rung]
   set next {}
   foreach pin $short {
-    if {[fast_hold_slack $pin] >= $cts_hold_margin} {
+    if {[fast_hold_slack $pin] >= $ladder_margin} {
       continue
     }
     if {[dict exists $hold_cells $pin]} {
@@ -411,7 +413,7 @@ set worst_fast 1e9
 foreach pin $ingress_pins {
   set slack [fast_hold_slack $pin]
   set worst_fast [expr {min($worst_fast, $slack)}]
-  if {$slack < $cts_hold_margin} {
+  if {$slack < $ladder_margin} {
     incr still_short
   }
 }

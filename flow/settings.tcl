@@ -105,6 +105,10 @@ set cts_setup_margin 10.0
 set cts_hold_margin 10.0
 set cts_before_repair_scripts {}
 
+# Clock trees: the hold margin of the ingress hold cells (empty: the tree
+# stage's own)
+set ingress_hold_margin {}
+
 # Clock trees: the cells that may pad a controller's earlier feed, and how far
 # a pad may pass the later one (empty: the tree's pad cell, and none past it
 # where the tree has gates)
