@@ -57,7 +57,7 @@ SCAN_TCL        := flow/scan_place.tcl flow/scan_stitch.tcl
 PLACE_TCL       := flow/place.tcl
 REPORT_TCL      := flow/report.tcl flow/summary.tcl flow/congestion.tcl
 
-.PHONY: all synth floorplan scan place reports image congestion check-floorplan signoff signoff-1.5 signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 check-floorplan-final \
+.PHONY: all synth floorplan scan place reports image congestion check-floorplan signoff signoff-1.6 signoff-1.5 signoff-1.4 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 check-floorplan-final \
         check-floorplan-bad model bench clean FORCE
 .DELETE_ON_ERROR:
 
@@ -219,8 +219,9 @@ bench:
 	@echo "tb/bench.mk is missing"; exit 1
 endif
 
-# Whole sign-off of the two current releases, 1.3 for the base grade and
-# 1.4 for the speed grade: each layout to GDS with its hand-off views, the
+# Whole sign-off of the current releases, 1.3 for the base grade, 1.4 for
+# the speed grade, 1.5 on the tall outline and 1.6 with the 256x128 bank
+# memories: each layout to GDS with its hand-off views, the
 # earlier releases' final layouts and the resynthesized 1.2 netlist that the
 # [frozen] and equiv checks read (built in order: each stage reads the one
 # before), the project's own checks of the targets that the command does not
@@ -233,7 +234,7 @@ SIGNOFF_JOBS  ?= 4
 # the release bars
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-1.3 signoff-1.4 signoff-1.5
+signoff: signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6
 
 signoff-1.3: gds eco-gds spare-gds rel12-gds rel12-synth rel13-pin-check rel13-gds rel13-handoff \
              rel13-clock-report rel13-checks occ-pulse
@@ -250,6 +251,12 @@ signoff-1.4: signoff-1.3 rel14-gds rel14-handoff rel14-clock-report rel14-checks
 signoff-1.5: rel13-gds rel15-gds rel15-handoff rel15-clock-report rel15-checks
 	signoff run $(REL15_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REL15_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory rel15-signoff-timing REL15_SIGNOFF_OUT=$(REL15_SIGNOFF_OUT)
+
+# Release 1.6 reads 1.3's final layout for its [frozen] check, and its own
+# netlist and RTL for the rest
+signoff-1.6: rel13-gds rel16-gds rel16-handoff rel16-clock-report rel16-checks rel16-rtl-equiv rel16-wrapper-check
+	signoff run $(REL16_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REL16_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory rel16-signoff-timing REL16_SIGNOFF_OUT=$(REL16_SIGNOFF_OUT)
 
 signoff-1.2: gds eco-gds spare-gds rel12-gds rel12-synth spare-frozen-check rel12-frozen-check \
              rel12-handoff rel12-clock-report rel12-checks occ-pulse

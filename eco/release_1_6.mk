@@ -121,10 +121,14 @@ rel16-hold-causes: rel16-gds
 	  HOLD_CAUSES_SIGNOFF=$(REL16_SIGNOFF_OUT) HOLD_CAUSES_SETTINGS="flow/settings.tcl $(REL16_SETTINGS)" \
 	  LAYOUT_SETTINGS=$(REL16_SETTINGS) MACRO_MASTERS="$(REL16_MACROS)"
 
-# Pictures of the 1.6 layout at release 1.0's scale
-rel16-pictures: rel16-gds
+# Pictures of the 1.6 layout at release 1.0's scale, and one with every
+# hold cell marked
+rel16-pictures: rel16-hold-causes
 	$(MAKE) --no-print-directory pictures PICTURE_DEF=$(REL16_DIR)/final.def PICTURE_DIR=$(REL16_REPORTS)/pictures \
-	  LAYOUT_SETTINGS=$(REL16_SETTINGS) MACRO_MASTERS="$(REL16_MACROS)"
+	  MACRO_MASTERS="$(REL16_MACROS)"
+	awk -F'\t' 'NR > 2 && $$3 != "" { print $$1 }' $(REL16_DIR)/hold_causes/hold_buffers.tsv > $(REL16_DIR)/hold_cells.txt
+	$(MAKE) --no-print-directory picture-highlight PICTURE_DEF=$(REL16_DIR)/final.def \
+	  PICTURE_DIR=$(REL16_REPORTS)/pictures/hold PICTURE_NAMES=$(REL16_DIR)/hold_cells.txt MACRO_MASTERS="$(REL16_MACROS)"
 
 handoff: rel16-handoff
 
