@@ -60,6 +60,21 @@ cotinga_dqb_1_5,setup_slack_ns,0.040362
 cotinga_dqb_1_5,synth_cells,35279
 cotinga_dqb_1_5,timed_endpoints,76354
 cotinga_dqb_1_5,wire_length_um,660744
+cotinga_dqb_1_6,bench_ingress_latency_cycles,11
+cotinga_dqb_1_6,bench_line_rate_pct,100
+cotinga_dqb_1_6,cell_area_um2,7084.71
+cotinga_dqb_1_6,core_area_um2,38881.2
+cotinga_dqb_1_6,die_area_um2,40604.7
+cotinga_dqb_1_6,excepted_endpoints,22664
+cotinga_dqb_1_6,exceptions,29
+cotinga_dqb_1_6,hold_slack_ns,0.006952
+cotinga_dqb_1_6,max_delays_ns,6.0717
+cotinga_dqb_1_6,period_ns,1.0717
+cotinga_dqb_1_6,power_mw,70.7789
+cotinga_dqb_1_6,setup_slack_ns,0.027928
+cotinga_dqb_1_6,synth_cells,35322
+cotinga_dqb_1_6,timed_endpoints,76954
+cotinga_dqb_1_6,wire_length_um,666569
 cotinga_dqb_spares,bench_ingress_latency_cycles,11
 cotinga_dqb_spares,bench_line_rate_pct,100
 cotinga_dqb_spares,cell_area_um2,8022.05
