@@ -14,6 +14,8 @@ release 1.3 plan, clock gating for power, gave rows 28 to 32, and its
 implementation the risks of rows 33 to 36. A review of the release 1.4
 plan, the speed grade at 1,088.64 MHz, gave rows 37 to 44, and a review of
 the release 1.5 plan, release 1.3's design on a tall outline, rows 45 to 49.
+A review of the release 1.6 plan, release 1.3's function with two 256x128
+memories per cell bank, gave rows 50 to 54.
 Every fix below is part of the specification. The last column names the testbench run (by its ``test=``
 plusarg), the Murphi models (``make model``), a project check (its
 ``make`` target) or the run record (``runs/``) that covers the case, and
@@ -580,6 +582,49 @@ specification*, section Verification.
      - minor
      - 53.1% with 1.3's cells is stated, within the check's 3 points
      - utilization line of the floorplan check of release 1.5 (run 28)
+   * - 50
+     - Release 1.6: the 256x128's view gives the 256x256's clock energy
+       (1.345 pJ an edge) and leakage (128.9 uW), about 2.8 mW a half on
+       the workload against the 2.0 mW stated for it
+     - medium
+     - Not taken as the basis, since the kit's memory views carry the same
+       clock energy and leakage for every size (the same method gives
+       about 2.7 mW for the 256x32, stated at 0.8 mW). The stated figure
+       stays 2.0 mW; the power check adds each view's own figure for every
+       instance, so the reported power and drop rise, and both are given
+       beside 1.3's with the macros' share apart
+     - power and static IR drop of release 1.6 in its sign-off (run 30)
+   * - 51
+     - Release 1.6: two halves side by side were said to leave 0.19 um to
+       spare; 2 x 16.72 um is 0.19 um wider than a 256x256
+     - minor
+     - Reworded; no size used the wrong sign
+     - none needed
+   * - 52
+     - Release 1.6: the width between the link columns and the bank block
+       was quoted without its derivation, and falls to about 7 um with
+       20 um channels
+     - minor
+     - Derived from the macro arrangement (23.3 um in 1.3, 15.0 um with
+       16 um channels, 7.0 um with 20 um); the floorplan check reports the
+       gap and fails below the release's ``bank_gap_min`` (12 um)
+     - ``make rel16-check-floorplan`` (14.91 um) and its bad copies with
+       a moved link column and a larger minimum (``make
+       check-floorplan-1.6-bad``), run 30
+   * - 53
+     - Release 1.6: the expected 53.2% utilization counted release 1.3's
+       3,261 hold cells, while the plan aims at release 1.4's counts
+     - minor
+     - About 52.6% with 1.4's counts, within the check's 3 points
+     - utilization line of the floorplan check of release 1.6 (run 30)
+   * - 54
+     - Release 1.6: a bad copy of the bank wrapper that swaps the halves on
+       both write and read returns 1.3's data, so it cannot fail
+     - minor
+     - The bad copies are one-sided: the read halves crossed with the
+       writes straight, and the high half's write enable tied low
+     - ``make rel16-wrapper-check`` and ``make rel16-wrapper-check-bad``,
+       each bad copy with its own mismatch (run 30)
 
 The review of the budgets found no fault in the boundary budgets (ingress
 343 ps, egress 920 ps), the SRAM read paths at SS, hold at FF, the grid's

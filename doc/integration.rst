@@ -310,6 +310,58 @@ The timing views, netlist, GDS, SPEF and spare map of release 1.5 are in
 model at 1,071.7 ps.
 
 
+Release 1.6, 256x128 bank memories
+==================================
+
+Release 1.6 is release 1.3's function at 933.12 MHz for a chip whose
+memory library has no 256-word macro wider than 128 bits. Its outline
+(die 208.872 x 194.400 um), ports, pins, pin order, register map, ID
+(0x0DB0_0102), clocks and port budgets are release 1.3's, and its sign-off
+holds the ports, pin shapes, order and outline to 1.3's final layout, so
+a chip takes it in 1.3's place with the same wiring. The one departure
+from the specification is the bank memories. Each cell bank is two
+256x128 macros in place of one 256x256, so the block holds 14 macros:
+
+.. table:: Release 1.6, macros, run 30
+
+   =========================================  ======================  ==============  =====  ===============
+   Instances                                  Master                  Size, um        Count  Stated power
+   =========================================  ======================  ==============  =====  ===============
+   ``g_bank[b].u_cell_bank.u_macro_low``      ``fakeram_256x128``     16.72 x 84.00   4      2.0 mW each
+   ``g_bank[b].u_cell_bank.u_macro_high``     ``fakeram_256x128``     16.72 x 84.00   4      2.0 mW each
+   ``g_bank[b].u_link_bank.u_macro``          ``fakeram7_256x32``     as in 1.3       4      0.8 mW each
+   ``g_table[t].u_table.u_macro``             ``fakeregfile_128x64``  as in 1.3       2      1.0 mW each
+   =========================================  ======================  ==============  =====  ===============
+
+The low half of bank b holds cell bits 127:0 and the high half bits
+255:128, and both share the address, enables and clock. The stated macro
+power is 21.2 mW against 17.2 mW in release 1.3. The wrapper adds no
+register, so the latency and the port budgets are 1.3's.
+
+On the workload at SS the block takes 70.78 mW, of which 63.33 mW is the
+macros' estimate, 7.45 mW the standard cells and 1.96 mW leakage, against
+55.85 mW (48.73, 7.12 and 1.44 mW) for release 1.3. The macros' share
+rises by 14.6 mW: 4.0 mW from the stated figures and the rest from the
+memory views' own clock energy (1.345 pJ an edge) and leakage, which the
+kit gives every memory size alike, so a chip's own power figures for
+these memories should replace that part. Static IR drop is 0.97% (6.1 mV)
+over the M7 supply pins, against 0.94% for 1.3, with the worst point
+beside the east link and table column (run 30).
+
+Whole trees reach every sink by 321.9 ps (clk_core, func) and 297.8 ps
+(clk_tx, func) at SS, with 65.3 and 7.5 ps of skew, and by 303.0 ps and
+290.8 ps in shift. The 16 bank clock pins lead the registers that drive
+them by about 25 ps at SS. The port registers' arrivals differ from 1.3's
+by the layout, and the sign-off command holds every port to 1.3's budgets
+in every mode. A chip that pads its clock feeds to a 350 ps spine should
+take the arrivals from 1.6's own timing views rather than from the table
+of section Clocks.
+
+The timing views, netlist, GDS, SPEF and spare map of release 1.6 are in
+``build/cotinga_dqb_1_6/handoff`` (``make rel16-handoff``), every timing
+model at 1,071.7 ps.
+
+
 Clocks
 ======
 

@@ -22,7 +22,11 @@ core cycles, and DEQUEUE_COUNT and ENQUEUE_COUNT step one core cycle later
 after their event than in 1.3. Release 1.5 is release 1.3 on a taller
 outline: everything this document describes is 1.3's, and only the
 positions of the pins differ (*Cotinga-DQB integration notes*, section
-Release 1.5, the tall outline).
+Release 1.5, the tall outline). Release 1.6 is release 1.3's interface
+exactly, on 1.3's outline and pins: only its cell banks are built from two
+256x128 memories each, which no port or cycle at the ports shows
+(*Cotinga-DQB integration notes*, section Release 1.6, 256x128 bank
+memories).
 
 
 Ports

@@ -11,8 +11,9 @@ values. Two of its margins are now derived from them and moved slightly
 timeout of 187 core cycles is 200.4 ns). Each later change is a patch in ``eco/`` that ``make``
 applies to a copy of those sources. The layouts of releases 1.1 and 1.2
 are ECOs on the layout before them, releases 1.3 and 1.4 are new
-layouts with 1.2's pins, and release 1.5 is a new layout on a taller
-outline with 1.2's pin order, so building a later release never changes an
+layouts with 1.2's pins, release 1.5 is a new layout on a taller
+outline with 1.2's pin order, and release 1.6 a new layout with 1.2's pins
+and other bank memories, so building a later release never changes an
 earlier one. In run 20 a clean build of release 1.2's commit gave the final
 DEF of every earlier layout with the same SHA-256 sum as the builds before
 it.
@@ -32,6 +33,9 @@ Release      ID            Commit           Run       Change
                                                       place
 1.5          0x0DB0_0102   72877a1          28, 29    release 1.3's design on a tall
                                                       outline, 165.24 x 245.43 um
+1.6          0x0DB0_0102   RELEASE16        30, 31    release 1.3's function with two
+                                                      256x128 memories per cell bank, on
+                                                      1.3's outline and pins
 ===========  ============  ===============  ========  ====================================
 
 The run records in ``runs/`` hold the report lines behind each figure
@@ -519,6 +523,84 @@ final netlist, and ``make signoff-1.5`` its sign-off, which reads release
 the floorplan was judged. ``make check-floorplan-1.5-bad`` and ``make
 reset-x-netlist-bad`` must fail.
 
+Release 1.6
+===========
+
+Release 1.6 is release 1.3's function at 933.12 MHz for a chip whose memory
+library has no 256-word macro wider than 128 bits. Each cell bank is built
+from two 256x128 memories (``fakeram_256x128``), the low half holding cell
+bits 127:0 and the high half bits 255:128, so the block has 14 macros in
+place of ten. That is the one departure from the specification. The
+register map, ID 0x0DB0_0102, ports, clocks, outline, pins and pin order
+are 1.3's, so a chip takes the layout in 1.3's place, and releases 1.3 to
+1.5 stay released with their layouts unchanged. What differs from 1.3:
+
+* ``eco/bank_pairs.patch``, applied after 1.3's patches, changes the bank
+  wrapper alone. Outside it, 1.6's RTL is proved equal to 1.3's, and the
+  wrapper gives 1.3's read data on 200,000 random accesses in lockstep.
+* Each bank is a facing pair with its own 16 um channel, the two pair
+  columns back to back against the east strip (*Cotinga-DQB
+  specification*, section Bank pairs (release 1.6)). The pin-side
+  keep-outs are 2 um, so the prefetch fits the right channel and the east
+  strip.
+* Hold is fixed at its cause with the steps of releases 1.4 and 1.5. The
+  macros climb their tree to a 25 ps lead and one-cell pads trim the
+  excess, and the ingress hold cells take a 12 ps margin of their own. It
+  has 527 hold cells.
+* The reported power is 70.8 mW against 1.3's 55.8 mW. 4.0 mW of the rise
+  is the stated power of the four more memories, and the rest is their
+  views' own clock energy and leakage, which the kit gives every memory
+  size alike.
+
+``eco/release_1_6.mk`` builds it with ``flow/settings_1_6.tcl``, and
+``eco/bank_pairs_checks.mk`` holds its RTL checks. Run 30 built ten layouts
+and signed the chosen one off with ``--record``, and run 31 is the release
+run: from a clean clone, ``make signoff`` with the release bars rebuilt
+every layout, every earlier final DEF unchanged, and gave SIGNOFF PASS on
+releases 1.3, 1.4, 1.5 and 1.6.
+
+======================================  ==============  ====================================
+Target                                  Specification   Release 1.6, run 30
+======================================  ==============  ====================================
+Setup, every mode, SS with 5% OCV       slack >= 0      +27.9 ps (func and capture), shift
+                                                        +787.6 ps
+Hold, every mode, SS and FF             slack >= 0      +7.0 ps (FF)
+Insertion, each fast domain, every      <= 350 ps       clk_core 321.9 ps, clk_tx 297.8 ps
+mode, SS
+After the tree stage, every mode, SS    aim 335 ps      clk_core 325.8 ps, clk_tx 317.3 ps
+Skew, each fast domain, every mode      <= 80 ps        clk_core 65.3 ps, clk_tx 7.5 ps
+                                        (aim 60 ps      (57.6 ps after the tree stage)
+                                        for clk_core)
+SLVT share of cells                     <= 28%          0.7%
+Utilization                             53%             51.5% placed, 52.7% routed
+Die and core                            1.3's           208.872 x 194.400 um, 204.552 x
+                                                        190.080 um
+Static IR drop per rail                 <= 3%           0.97% (6.1 mV)
+Latency, line rate                      <= 16, 100%     11 cycles, 100.00%
+Scan chains                             16 within 5%    621 to 622 flops
+Size                                    about 50,000    39,531 at placement, 42,979 final
+Hold cells                                              527 (macro pins 145, scan 31, ports
+                                                        335, crossings 16)
+Router markers, DRC, LVS                none            0, pass, pass
+Mutants, all and control                85%, 70%        96.7%, 100%
+Line and branch coverage                90%             99.8%, 99.2%
+Power on the workload, SS                               70.779 mW (macros 63.328, standard
+                                                        cells 7.451, leakage 1.964)
+======================================  ==============  ====================================
+
+Building release 1.6
+--------------------
+
+``make rel16-gds`` builds the layout, ``make rel16-handoff`` its views,
+``make rel16-checks`` the floorplan, scan, capture and reset checks on its
+final netlist, and ``make signoff-1.6`` its sign-off, which reads release
+1.3's final layout for [frozen] and its own netlist and RTL for the rest.
+``make rel16-rtl-equiv``, ``rel16-wrapper-check`` and ``rel16-bench``
+check its sources against 1.3's. ``make rel16-clock-report-tree``,
+``rel16-class-timing`` and ``rel16-hold-causes`` give the figures by which
+the layout was judged. ``make check-floorplan-1.6-bad``,
+``rel16-rtl-equiv-bad`` and ``rel16-wrapper-check-bad`` must fail.
+
 Figures of releases 1.3 and 1.4
 ===============================
 
@@ -686,8 +768,43 @@ Closed in release 1.5
   uses after its first sign-off found one buffer 0.2 ps over the limit.
 
 
+Closed in release 1.6
+---------------------
+
+* Release 1.3's function with two 256x128 memories per cell bank, on 1.3's
+  outline, ports, pins and pin order, SIGNOFF PASS (run 30).
+* 1.6's RTL is proved equal to 1.3's outside the bank wrapper, and the
+  wrapper is held to 1.3's in lockstep; both checks fail on their bad
+  copies, the wrapper's one-sided.
+* The floorplan check covers the pair arrangement: 14 macros, their
+  orientations, pin edges facing their channels, channel widths, the
+  back-to-back columns and the gap to the link columns.
+* clk_core's skew after the tree stage meets the aim of 60 ps (57.6 ps),
+  and every fast tree is within 335 ps in every mode there.
+* Scan, port and crossing hold cells meet release 1.4's counts as aims
+  (31, 335 and 16 against 34, about 330 and 35).
+
+
 Open items and known weaknesses
 ===============================
+
+Open in release 1.6
+-------------------
+
+* Hold cells at macro pins are 145 against the aim of 51. 120 of them are
+  margin from the tree stage: three bank halves whose clocks end up within
+  7 to 11 ps of their drivers on the routed layout took them on placement
+  estimates. A lead of 40 ps or more cures them but puts clk_core's skew
+  at 66.6 ps after the tree stage (run 30, layout 4), and seven layouts
+  found no setting that meets both aims.
+* clk_core's skew is 65.3 ps on the final layout, within the 80 ps
+  ceiling but over the 60 ps aim, which holds after the tree stage.
+* The bank wrapper check is a lockstep simulation of the behavioural
+  models, not a proof, and reads of words never written are not compared.
+* The reported power (70.8 mW) rests on the memory views, which give a
+  256x128 the clock energy and leakage of a 256x256.
+* Release 1.6 has 42,979 cells against the plan's about 50,000, for the
+  same reason as release 1.3. Nothing was padded.
 
 Open in release 1.5
 -------------------
@@ -810,12 +927,14 @@ commands below cover the current releases and the project's checks.
        missing or empty
    * - ``make signoff``
      - Every layout to GDS, the project's own checks, the hand-off views,
-       the sign-off command on ``signoff/cotinga_dqb_1_3.toml`` and then on
-       ``signoff/cotinga_dqb_1_4.toml``, each followed by the timing
+       and the sign-off command on ``signoff/cotinga_dqb_1_3.toml``,
+       ``cotinga_dqb_1_4.toml``, ``cotinga_dqb_1_5.toml`` and
+       ``cotinga_dqb_1_6.toml`` in turn, each followed by the timing
        reports on its run's parasitics. ``SIGNOFF_FLAGS=--release`` applies
        the release bars, and ``--record`` renews ``runs/signoff.csv``.
-       ``make signoff-1.3`` runs release 1.3's alone, and ``signoff-1.4``
-       runs 1.3's before its own
+       ``make signoff-1.3`` runs release 1.3's alone, ``signoff-1.4`` runs
+       1.3's before its own, and ``signoff-1.5`` and ``signoff-1.6`` build
+       1.3's layout and run their own
    * - ``make timing-table``, ``make risk-paths``
      - After ``make signoff``, setup, hold and endpoints per mode, corner
        and clock, and the floorplan's risk paths
@@ -874,6 +993,13 @@ commands below cover the current releases and the project's checks.
      - The causes of release 1.3's hold buffers at FF per class of endpoint
        (macro pins, scan hops, ports, crossings), from its final layout and
        the sign-off run's parasitics
+   * - ``make rel15-place``, ``rel15-gds``, ``rel15-checks``
+     - Release 1.5's layout and its checks (section Building release 1.5)
+   * - ``make rel16-place``, ``rel16-gds``, ``rel16-checks``
+     - Release 1.6's layout and its checks (section Building release 1.6)
+   * - ``make rel16-rtl-equiv``, ``rel16-wrapper-check``, ``rel16-bench``
+     - Release 1.6's RTL against 1.3's outside the bank wrapper, the
+       wrapper against 1.3's in lockstep, and the locked bench on 1.6's RTL
    * - ``make signoff-1.2``, ``signoff-1.1``, ``-1.0``
      - The earlier releases' own sign-offs
 
@@ -886,7 +1012,10 @@ target that repeats it (``clock-report-bad``, ``rel13-clock-report-bad``,
 ``rel13-mutant-proof-bad``, ``fifo-cleared-proof-bad``,
 ``macro-margin-bad``, ``check-handoff-bad``, ``hold-causes-bad``,
 ``core-tick-proof-bad``, ``grade-bench-bad``, ``grade-tests-bad``,
-``egress-room-proof-bad``, ``constraints-base-check-bad``).
+``egress-room-proof-bad``, ``constraints-base-check-bad``,
+``check-floorplan-1.5-bad``, ``reset-x-netlist-bad``,
+``check-floorplan-1.6-bad``, ``rel16-rtl-equiv-bad``,
+``rel16-wrapper-check-bad``).
 
 What CI covers
 --------------
@@ -894,9 +1023,11 @@ What CI covers
 ``make ci`` runs six steps, each even after an earlier one failed, and
 counts them. These are the sign-off command's lock, design, bench, mutant
 and coverage checks on release 1.3's sources with the case files of 1.1
-and 1.2, the flows of releases 1.3 and 1.4 through placement and spare
-cells with the constraint files checked against 1.3's, the floorplan
-check, the equivalence of 1.3's placed netlist with its RTL, the speed
+and 1.2, the flows of releases 1.3, 1.5 and 1.6 (one of each macro
+arrangement, since the layouts share their scripts) through placement and
+spare cells with the constraint files checked against 1.3's, the floorplan
+checks of those three, the equivalence of 1.3's placed netlist with its
+RTL, 1.6's RTL proof against 1.3's and its bank wrapper check, the speed
 grade's tick proof, the locked bench and the second bench on release
 1.4's sources at 918.6 ps, the proofs of the grade's room flag and of the
 FIFO clears, and the early sign-off run of 1.3's constraints.
@@ -904,7 +1035,8 @@ FIFO clears, and the early sign-off run of 1.3's constraints.
 CI leaves the rest to ``make signoff``, which builds every final layout
 and checks timing at every corner on the sign-off parasitics, DRC, LVS, IR
 drop and power with its goals, the clock trees, [frozen] and equivalence
-(1.3 against release 1.2, 1.4 against 1.3's outline and pins and its own
-synthesized netlist), scan shift and capture pulses on the final
+(1.3 against release 1.2, 1.4 and 1.6 against 1.3's outline and pins and
+their own synthesized netlists, 1.5 against 1.3's ports, pin order and
+netlist), scan shift and capture pulses on the final
 netlists, the four-state reset, the hand-off views and the record check.
 The final layouts are built only there.

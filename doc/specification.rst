@@ -1491,6 +1491,65 @@ The rails beside the table halves' long edges get no M5 strap within the
 table grid's halo, so release 1.5's table grid reaches no further than the
 macros.
 
+Bank pairs (release 1.6)
+------------------------
+
+Release 1.6 is for a chip whose memory library has no 256-word macro wider
+than 128 bits. Each cell bank is built from two 256x128 memories (16.72 x
+84.0 um) that share the address, enables and clock, the low half holding
+cell bits 127:0 and the high half bits 255:128. The die, core, rows, pins
+and pin order are release 1.3's, so every port keeps its place, and the
+block has 14 macros instead of ten.
+
+The 256x128 has every signal pin on M4 along one long edge, at the same
+heights as the 256x256 (read data 0.05 to 36.65 um, write data 39.22 to
+75.82 um, address 78.38 to 80.42 um, enables and clock at 83.0 to
+83.6 um). With pins on one edge only the inner half of a bank could face
+1.3's central channel, so each bank becomes a facing pair:
+
+* The low half is mirrored on the west and the high half stands in R0 on
+  the east, both pin edges facing the pair's own 16 um channel.
+* Banks 0 (lower) and 1 (upper) form the left pair column and banks 2 and
+  3 the right one, as 1.3 numbers them. The two columns stand back to
+  back, one 2 um halo each, and the right one against the 20 um east
+  strip. The rows are centred on the core as in 1.3 (12.96 to 181.20 um),
+  so the bus band keeps its height where they meet.
+* The block is 4 x 16.72 + 2 x 16 + 4 = 102.88 um wide against 1.3's
+  94.5 um, and starts 81.67 um from the core's west edge instead of
+  90.05 um. The link and table columns keep 1.3's places, so 14.9 um lies
+  between their halos and the block's (23.3 um in 1.3). The floorplan check
+  reports that gap and fails below the 12 um that the release's settings
+  require. Channels of 20 um would leave 7 um.
+
+A pair channel takes 534 pins per 84 um of height, two edges of 267,
+where 1.3's channel took 1,046. The crossbar and the prefetch registers
+sit in the right channel and along the east strip, since prefetch to the
+egress FIFOs is 1.3's tightest class: the crossing from the prefetch to
+the FIFOs then spans one 16.72 um half instead of a 33.25 um bank. Banks 0
+and 1 send their 512 read bits east over the left pair's high half, the
+halos and the right pair's low half, about 53 um from channel to channel,
+and the write data of banks 2 and 3 cross the same way from the west.
+Over the middle of the block only M6 runs east to west, and about 790
+wires cross there.
+
+The prefetch logic is about 1,270 um2 of cells. With 1.3's pin-side
+keep-outs (5 um at half density beside each pin edge) a 16 um channel
+keeps about 6.6 um of placeable width, and the prefetch spilled south and
+west of the block (run 30). Release 1.6's keep-outs are 2 um wide, which
+leaves about 9.6 um per channel, and the two channels hold 3,220 um2
+against 3,120 um2 in 1.3's channel. The keep-outs made room for the macro
+hold cells of release 1.3, which fixing hold at its cause no longer needs.
+
+The macro grid applies to the new master, and each half joins the M5
+straps through its own M4 supply pins. The stated macro power rises from
+17.2 to 21.2 mW (2.0 mW per 256x128, above the 1.74 mW that the 256x32's
+and 256x256's figures give on a straight line, since each half repeats a
+whole macro's decoder, control and clock). The power check also adds each
+instance's own clock energy and leakage from its view, which are the same
+for every memory size in the kit, so the reported power of 1.6 is
+70.8 mW against 1.3's 55.8 mW, most of the difference an artifact of the
+views (run 30).
+
 Power grid
 ----------
 
@@ -1935,6 +1994,15 @@ Release 1.5, release 1.3's design on the tall outline, gives setup
 aspects of 1.485 (die) and 1.498 (core), SLVT 1.1%, 16 chains of 621 to
 622 flops and 363 hold cells, and runs release 1.3's RTL, so its bench,
 mutant and coverage figures are 1.3's (run 28).
+
+Release 1.6, release 1.3's function with two 256x128 memories per cell
+bank, gives setup +27.9 ps (func and capture), hold +7.0 ps (FF), 42,979
+cells, 52.7%, SLVT 0.7%, 16 chains of 621 to 622 flops, 527 hold cells,
+line rate 100.00%, latency 11 cycles, mutants 96.7% (control 100%) and
+coverage 99.8% of lines and 99.2% of branches on its own RTL (run 30).
+Its RTL is proved equal to 1.3's outside the bank wrapper, and the wrapper
+gives 1.3's read data on 200,000 random accesses in lockstep (``make
+rel16-rtl-equiv``, ``make rel16-wrapper-check``).
 
 The line rate is the lowest channel's share of framer-ready clk_tx cycles
 that carried a beat. Every bench run above passes with the testbench and

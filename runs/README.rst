@@ -262,3 +262,12 @@ slow corner in the modes named, in ps. Area is standard cells and taps.
      - 0 at global route
      - 0
      - 6,989
+   * - 30 bank pairs layout
+     - release 1.6 with two 256x128 memories per cell bank, ten layouts,
+       hold at its cause, SIGNOFF PASS with ``--record``
+     - +27.9 (SS, func and capture)
+     - 0
+     - +7.0 (FF)
+     - 233 at the chosen placement (9,918 at the first)
+     - 0
+     - 7,085
