@@ -33,7 +33,7 @@ Release      ID            Commit           Run       Change
                                                       place
 1.5          0x0DB0_0102   72877a1          28, 29    release 1.3's design on a tall
                                                       outline, 165.24 x 245.43 um
-1.6          0x0DB0_0102   RELEASE16        30, 31    release 1.3's function with two
+1.6          0x0DB0_0102   this commit      30, 31    release 1.3's function with two
                                                       256x128 memories per cell bank, on
                                                       1.3's outline and pins
 ===========  ============  ===============  ========  ====================================
