@@ -48,3 +48,10 @@ foreach low $half_low high $half_high bank {0 1 2 3} {
 
 # The bus band reaches the east edge of the block, as over the single banks
 set bank_right_x $right_high_x
+
+# The right pair channel, over the core's whole height, holds the prefetch
+# registers and the crossbar where the release names them
+if {[llength $prefetch_cells] > 0} {
+  set prefetch_box [list [expr {$right_low_x + $bank_width + $macro_halo}] $core_y0 \
+                        [expr {$right_high_x - $macro_halo}] $core_y1]
+}

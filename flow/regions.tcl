@@ -174,3 +174,10 @@ foreach channel {0 1 2 3} {
   hold_in_region egress_$channel [with_own_logic $registers] \
     [expr {$core_x1 - $east_strip}] [expr {$top - $slice_height}] $core_x1 $top
 }
+
+# Prefetch registers and the crossbar in the channel that the macro
+# arrangement gives them, next to the egress FIFOs
+if {[info exists prefetch_box]} {
+  hold_in_region prefetch [instances_named $prefetch_cells] {*}$prefetch_box
+}
+

@@ -70,6 +70,8 @@ set port_region_width 8.0
 set port_region_margin 4.0
 set egress_cells_pattern {*channel?%d?.u_egress*}
 set egress_cells_excluded {}
+# Cells that the pair arrangement holds in its right channel (empty: none)
+set prefetch_cells {}
 
 # Floorplan: pins
 set pin_layer_horizontal M4
