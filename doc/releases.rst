@@ -541,8 +541,8 @@ are 1.3's, so a chip takes the layout in 1.3's place, and releases 1.3 to
 * Each bank is a facing pair with its own 16 um channel, the two pair
   columns back to back against the east strip (*Cotinga-DQB
   specification*, section Bank pairs (release 1.6)). The pin-side
-  keep-outs are 2 um, so the prefetch fits the right channel and the east
-  strip.
+  keep-outs are 2 um, so the prefetch fits the channels and the strip
+  under the block.
 * Hold is fixed at its cause with the steps of releases 1.4 and 1.5. The
   macros climb their tree to a 25 ps lead and one-cell pads trim the
   excess, and the ingress hold cells take a 12 ps margin of their own. It
@@ -553,7 +553,7 @@ are 1.3's, so a chip takes the layout in 1.3's place, and releases 1.3 to
   size alike.
 
 ``eco/release_1_6.mk`` builds it with ``flow/settings_1_6.tcl``, and
-``eco/bank_pairs_checks.mk`` holds its RTL checks. Run 30 built ten layouts
+``eco/bank_pairs_checks.mk`` holds its RTL checks. Run 30 built twelve layouts
 and signed the chosen one off with ``--record``, and run 31 is the release
 run: from a clean clone, ``make signoff`` with the release bars rebuilt
 every layout, every earlier final DEF unchanged, and gave SIGNOFF PASS on
@@ -803,6 +803,11 @@ Open in release 1.6
   models, not a proof, and reads of words never written are not compared.
 * The reported power (70.8 mW) rests on the memory views, which give a
   256x128 the clock energy and leakage of a 256x256.
+* The plan puts the crossbar and the prefetch registers in the right pair
+  channel and the east strip. Held there by a region, placement ended at
+  -96 to -209 ps with about 152,000 overflowing tracks (run 30, placements
+  11 and 12), so the placer places them: 41% of the slot registers stand in
+  the right channel, and the crossbar's select registers in the left one.
 * Release 1.6 has 42,979 cells against the plan's about 50,000, for the
   same reason as release 1.3. Nothing was padded.
 

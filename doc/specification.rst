@@ -1522,15 +1522,22 @@ heights as the 256x256 (read data 0.05 to 36.65 um, write data 39.22 to
   require. Channels of 20 um would leave 7 um.
 
 A pair channel takes 534 pins per 84 um of height, two edges of 267,
-where 1.3's channel took 1,046. The crossbar and the prefetch registers
-sit in the right channel and along the east strip, since prefetch to the
-egress FIFOs is 1.3's tightest class: the crossing from the prefetch to
-the FIFOs then spans one 16.72 um half instead of a 33.25 um bank. Banks 0
-and 1 send their 512 read bits east over the left pair's high half, the
-halos and the right pair's low half, about 53 um from channel to channel,
-and the write data of banks 2 and 3 cross the same way from the west.
-Over the middle of the block only M6 runs east to west, and about 790
-wires cross there.
+where 1.3's channel took 1,046. Banks 0 and 1 send their 512 read bits
+east over the left pair's high half, the halos and the right pair's low
+half, about 53 um from channel to channel, and the write data of banks 2
+and 3 cross the same way from the west. Over the middle of the block only
+M6 runs east to west, and about 790 wires cross there.
+
+The plan put the crossbar and the prefetch registers in the right channel
+and along the east strip, since prefetch to the egress FIFOs is 1.3's
+tightest class. Held there by a region, the 3,520 prefetch and crossbar
+cells could not be wired: placement ended at -96 to -209 ps with about
+152,000 overflowing tracks, because every slot's 4-to-1 read mux takes
+all four banks' data. The placer puts them by their connections instead.
+In release 1.6, 41% of the slot registers stand in the right channel,
+27% in the left channel and 25% in the south strip under the block, the
+crossbar's select registers in the left channel, and the prefetch into
+the FIFOs closes at +28.0 ps against 1.3's +33.1 ps (run 30).
 
 The prefetch logic is about 1,270 um2 of cells. With 1.3's pin-side
 keep-outs (5 um at half density beside each pin edge) a 16 um channel

@@ -5,7 +5,7 @@ Release 1.6 is release 1.3's function with each cell bank built from two
 256x128 memories, on release 1.3's outline, ports and pins. This run checks
 the new bank wrapper against 1.3's, builds the pair arrangement
 (*Cotinga-DQB specification*, section Bank pairs (release 1.6)), judges it
-at placement and global route, takes it through ten layouts, and signs
+at placement and global route, takes it through twelve layouts, and signs
 the chosen one off with ``--record``. Each layout used 4 to 8 threads, and
 a full flow from synthesis to GDS took about 5 minutes. Releases 1.3, 1.4
 and 1.5 were rebuilt with the changed scripts and gave their released
@@ -61,11 +61,23 @@ Placement  Channels, left/right   Keep-out   Setup, SS   Overflow    Wire
 2          12/20 um               5 um       -30.8 ps    1,873       820.0 mm
 3          12/20 um               2 um       met         167         745.9 mm
 4          16/16 um               2 um       +73.9 ps    233         751.5 mm
+11         12/20 um, prefetch     2 um       -209.1 ps   151,747     1,346.1 mm
+           held in the right
+12         16/16 um, prefetch     2 um       -96.2 ps    153,970     1,379.9 mm
+           held in the right
 =========  =====================  =========  ==========  ==========  ========
 
 With 2 um keep-outs each 16 um channel keeps about 9.6 um, and the
-prefetch fills the right channel and the east strip beside its FIFOs
-(``runs/30_floorplan.png``). Placements 3 and 4 both went to GDS: setup
+prefetch spreads over both channels and the south strip under the block
+(``runs/30_floorplan.png``): of its 3,072 slot registers 41% stand in the
+right channel, 27% in the left and 25% under the block, and the
+crossbar's select registers in the left channel. The plan puts all of
+them in the right channel and the east strip. Placements 11 and 12, made
+after the sign-off below, hold the 3,520 prefetch and crossbar cells there
+with a region (``prefetch_cells``, over the core's height) and could not
+be wired: every slot's 4-to-1 read mux takes all four banks' data, and
+the tightest areas reach 322 to 365% of what detailed routing can fill
+over 28 to 30% of the die. Placements 3 and 4 both went to GDS: setup
 +25.8 and +25.2 ps, hold at FF +5.3 and +6.9 ps, SLVT 1.3% and 0.6% on
 the flow's own extraction. The plan's 16 um channels (placement 4) placed
 with the better slack and lower SLVT share, and the layouts below keep
@@ -251,6 +263,9 @@ y 81.3 um), not at a pair of halves, so the drop stays near 1.3's.
 What was not run or is left
 ---------------------------
 
+* The crossbar and the prefetch registers are not where the plan puts
+  them, since holding them there could not be wired (placements 11 and 12).
+  Their class closed at +28.0 ps.
 * The macro hold cells miss the aim of 51 (145). Seven layouts tried the
   macros' lead three ways (one level up, aims with trims, per master) and
   the tree stage's margin; each that met the skew aim left 124 to 156.

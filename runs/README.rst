@@ -263,7 +263,7 @@ slow corner in the modes named, in ps. Area is standard cells and taps.
      - 0
      - 6,989
    * - 30 bank pairs layout
-     - release 1.6 with two 256x128 memories per cell bank, ten layouts,
+     - release 1.6 with two 256x128 memories per cell bank, twelve layouts,
        hold at its cause, SIGNOFF PASS with ``--record``
      - +27.9 (SS, func and capture)
      - 0
