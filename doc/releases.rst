@@ -33,7 +33,7 @@ Release      ID            Commit           Run       Change
                                                       place
 1.5          0x0DB0_0102   72877a1          28, 29    release 1.3's design on a tall
                                                       outline, 165.24 x 245.43 um
-1.6          0x0DB0_0102   this commit      30, 31    release 1.3's function with two
+1.6          0x0DB0_0102   17bc76b          30, 31    release 1.3's function with two
                                                       256x128 memories per cell bank, on
                                                       1.3's outline and pins
 ===========  ============  ===============  ========  ====================================
@@ -555,7 +555,7 @@ are 1.3's, so a chip takes the layout in 1.3's place, and releases 1.3 to
 ``eco/release_1_6.mk`` builds it with ``flow/settings_1_6.tcl``, and
 ``eco/bank_pairs_checks.mk`` holds its RTL checks. Run 30 built twelve layouts
 and signed the chosen one off with ``--record``, and run 31 is the release
-run: from a clean clone, ``make signoff`` with the release bars rebuilt
+run at commit 17bc76b: from a clean clone, ``make signoff`` with the release bars rebuilt
 every layout, every earlier final DEF unchanged, and gave SIGNOFF PASS on
 releases 1.3, 1.4, 1.5 and 1.6.
 

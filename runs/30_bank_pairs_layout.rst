@@ -253,12 +253,31 @@ Mutants, all and control         96.7%, 100%                 96.7%, 100%
 Line and branch coverage         99.8%, 99.2%                99.8%, 99.2%
 ===============================  ==========================  ==========================
 
+Worst slack per mode and clock on the sign-off run's parasitics (``make
+rel16-signoff-timing``), ps; capture runs each domain at its full rate:
+
+=======  ==========  =========  =========  =========  =========
+Mode     Check       clk_core   clk_tx     clk_cfg    scan_clk
+=======  ==========  =========  =========  =========  =========
+func     setup, SS   +28.0      +419.0     +771.0     -
+func     hold, FF    +7.0       +10.5      +10.0      -
+capture  setup, SS   +28.0      +472.7     -          +791.5
+capture  hold, FF    +7.0       +10.5      -          +9.7
+shift    setup, SS   +788.0     +1,171.0   -          +4,074.3
+shift    hold, FF    +19.6      +20.6      -          +7.0
+=======  ==========  =========  =========  =========  =========
+
 The macros' share rises by 14.6 mW: 4.0 mW from the stated figures (21.2
 against 17.2 mW) and the rest from the views' own clock energy and leakage,
 which the kit gives every memory size alike. The plan expected about
 72 mW and a drop near 1.2%. The worst point of the drop (6.1 mV on VDD) is
 in the queue channel beside the east link and table column (x 53.8 um,
 y 81.3 um), not at a pair of halves, so the drop stays near 1.3's.
+
+The early sign-off on the chosen placement (``signoff run
+signoff/cotinga_dqb_1_6.toml --early build/cotinga_dqb_1_6/place.def``)
+passed its 5 checks (lock, placement, exceptions, sdc, constrained), with
+75,150 timed endpoints.
 
 What was not run or is left
 ---------------------------

@@ -271,3 +271,12 @@ slow corner in the modes named, in ps. Area is standard cells and taps.
      - 233 at the chosen placement (9,918 at the first)
      - 0
      - 7,085
+   * - 31 release 1.6
+     - every layout to GDS, SIGNOFF PASS with the release bars on 1.3, 1.4,
+       1.5 and 1.6, every hand-off view, clean clone
+     - +27.9 (1.6, SS)
+     - 0
+     - +7.0 (1.6, FF)
+     - 233 at the placement
+     - 0
+     - 7,085
