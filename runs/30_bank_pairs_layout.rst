@@ -37,7 +37,7 @@ The bad wrapper copies         ``make rel16-wrapper-check-bad`` fails as it must
 =============================  ===================================================
 
 The equivalence checker takes no RTL candidate, so Yosys makes the first
-proof (``tools/README.rst``). The wrapper check is a simulation of the
+proof (*Tools of the flow*, section Release 1.6). The wrapper check is a simulation of the
 behavioural models, not a proof, and reads of words never written are not
 compared, since the bench writes every word first.
 
