@@ -252,7 +252,8 @@ with the other inputs unchanged, until the transfer, as in AXI4-Stream.
 * while the block makes spare link-memory cycles to push freed cells back
   onto the free lists (any bank's release queue holds two or more cells).
 
-A cell that has been transferred is never dropped, except by a core reset.
+A cell that has been transferred is never dropped, except by a core reset
+or, wholly or in part, by a tx reset (see Resets at the ports).
 
 
 Traffic-manager feedback
@@ -432,8 +433,9 @@ ignored. Unused bits read 0.
      - STATUS
      - RO
      - see fields
-     - [0] ready (initialization done), [15:8] busy migration slots, one
-       bit per slot, [26:16] free cells
+     - [0] ready (initialization done), [15:8] busy migration slots,
+       slot *n* in bit 8 + *n*, [26:16] free cells. A request takes the
+       lowest free slot
    * - 0x002
      - ERROR
      - RW1C
@@ -443,8 +445,9 @@ ignored. Unused bits read 0.
      - HELD_LIMIT
      - RW
      - 256
-     - [10:0] most cells that held ONUs may keep at a hold. A write above
-       1,022 is stored as 1,022 and reads back so
+     - [10:0] most cells that held ONUs may keep at a hold. A write
+       ignores bits 31:11, and a value above 1,022 in bits 10:0 is stored
+       as 1,022 and reads back so
    * - 0x004 to 0x007
      - XOFF_THRESHOLD *c*
      - RW
@@ -569,11 +572,14 @@ framer, the block waits *N* whole microseconds, moves the queue to the new
 channel intact, sends a resume, and frees the slot. At the ports the gap
 between the ONU's last beat on the old channel and its first on the new
 one is at least *N* us. The block sends the resume less than *N* + 1.1 us
-after the framer accepted that last beat. The extra 0.1 us covers the
-crossing, the pipeline and the move's wait for a pipeline slot while no
-other hold, move or ONU register access waits for one at the same time.
-Each such operation waiting beside the move can add up to 0.1 us more. A
-request to the ONU's current channel is carried out the same way.
+after the latest of the pause, the moment the ONU's depth fits under
+HELD_LIMIT, and the framer's acceptance of the ONU's last beat and of
+every beat that was in the old channel's FIFO or output register when the
+ONU was held. The extra 0.1 us covers the crossing, the pipeline and the
+move's wait for a pipeline slot while no other hold, move or ONU register
+access waits for one at the same time. Each such operation waiting beside
+the move can add up to 0.1 us more. A request to the ONU's current channel
+is carried out the same way.
 
 
 Where requests meet
@@ -664,7 +670,8 @@ own clock after the pin falls, and ends as long after the pin rises.
        the pin falling. After that only a beat already in a channel's
        output register leaves, when the framer takes it. Every other
        buffered beat is lost, and no beat written before the reset leaves
-       after it
+       after it, except the beat that the reset leaves in an output
+       register
    * - ``rst_core_n``, feedback
      - ``in_pause_valid`` and ``in_xoff`` are low during the reset. After
        it, the resume-all runs
@@ -679,8 +686,9 @@ own clock after the pin falls, and ends as long after the pin rises.
        even with a beat pending. The beats in the FIFOs and output
        registers are lost, up to the FIFO's 16 beats and the output
        register's one on each channel, including any that the core wrote
-       in the few cycles before it saw the reset. The framers are expected
-       to share this reset. Cells in the core's prefetch
+       in the few cycles before it saw the reset. A cell whose first beats
+       were among them leaves after the clear without them. The framers
+       are expected to share this reset. Cells in the core's prefetch
        registers are sent after the FIFO clear, so an ONU's cells can be
        missing at the port but are never reordered
    * - ``rst_tx_n``, migration
@@ -698,7 +706,8 @@ own clock after the pin falls, and ends as long after the pin rises.
    * - Any reset, first cycle after it ends
      - An access in that cycle is handled like any other: a cell waits for
        ``in_tready``, a register request waits for ``cfg_ack``, and the
-       egress port offers only beats written after the reset
+       egress port offers only beats written after the reset, except the
+       beat that a core reset leaves in an output register
 
 A tx reset that lands just as the FIFO clear of a core reset is ending can
 lose beats written in one more core cycle. The specification describes the

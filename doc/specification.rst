@@ -642,9 +642,10 @@ most one cell per 8 core cycles (8.57 ns, 5.33 clk_tx cycles), which gives
 ceil(*n*/2) beats for a cell of *n* bytes, so cells of 11 bytes or more
 sustain one beat per clk_tx cycle. Cells of 10 bytes or less cannot reach
 line rate whatever else happens: five beats in 5.33 clk_tx cycles are
-93.75% at 10 bytes. Frames made of full cells with one short last cell stay
-above line rate on average, and the prefetch registers and the FIFO absorb
-the short cells.
+93.75% at 10 bytes. That figure is a ceiling, and while ingress runs at
+full rate no rate is promised for a channel of such cells. Frames made of
+full cells with one short last cell stay above line rate on average, and
+the prefetch registers and the FIFO absorb the short cells.
 
 A forced slot for a register operation or migration step (see Dequeue-slot
 arbitration) can cost a busy channel one odd slot in 34 core cycles. With
@@ -933,7 +934,8 @@ two PLL pulses through after ``scan_en`` falls, if the domain's bit of
 the controller's counter through a two-flop synchronizer on the PLL clock.
 The controller's own flops run on the raw PLL clock and are not scanned.
 The cfg domain has only a mux (``dqb_clock_mux``), which passes
-``scan_clk`` in both test modes.
+``scan_clk`` in both test modes. After shift or capture, all three resets
+must be applied before functional use.
 
 The three modes have a constraint file each, with case analysis on
 ``scan_mode`` and ``scan_en``. Clocks are created on the ports under the
