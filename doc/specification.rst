@@ -563,8 +563,9 @@ and the tx side echoes it:
 5. The core sees the echo fall and pulses ``cleared`` for one cycle, and
    it writes again from then on.
 
-The core writes nothing (``write_ready`` is low) and treats its accepted
-count as zero from step 1 to step 5. Each side holds its state in flops
+The core writes nothing (``write_ready`` is low) and ignores its accepted
+count from step 1 to step 5, since the tx side zeroes the count in one
+edge and its synchronized copy can take any value until then. Each side holds its state in flops
 until the handshake ends, so a short reset only delays the end. A tx reset
 that meets a clear already in progress rides on it and raises no request
 of its own. Because the echo is held through a tx reset, ``write_ready``
@@ -694,7 +695,9 @@ Slot sequence
        FIFO. It leaves the state once the channel's prefetch and beat
        register hold nothing of the ONU and, besides, the accepted count
        has reached the recorded count or a clear of that FIFO has completed
-       since the last recording
+       since the last recording. While a clear of that FIFO is under way,
+       from the core's request to ``cleared``, the accepted count reaches
+       nothing, so a drain that meets a tx reset ends only after it
    * - Tune
      - The slot counts *N* whole 1 us ticks. It ignores the first tick,
        whose period began before the drain ended. With *N* = 0 it moves on

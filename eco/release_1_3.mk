@@ -1,13 +1,14 @@
 # Release 1.3: release 1.2's design with clock gates on its low-duty
-# register groups, in a layout of its own, included by the Makefile. The
-# sources are 1.2's with eco/clock_gating.patch applied after the two
+# register groups and the migration drain held through a FIFO clear, in a
+# layout of its own, included by the Makefile. The sources are 1.2's with
+# eco/clock_gating.patch and eco/drain_clear.patch applied after the two
 # released patches; the layout is built by the same flow as release 1.0,
 # with spare cells placed after placement and leakage recovery after the
 # repair rounds.
 
 REL13_DIR      := build/$(DESIGN)_1_3
 REL13_SRC      := $(REL13_DIR)/src
-REL13_PATCHES  := $(REL12_PATCHES) eco/clock_gating.patch
+REL13_PATCHES  := $(REL12_PATCHES) eco/clock_gating.patch eco/drain_clear.patch
 REL13_DESIGN   := eco/design_1_3.json
 REL13_RTL      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(REL13_DESIGN)"))["files"]))' 2>/dev/null)
 REL13_STAMPS   := $(REL13_DIR)/stamps

@@ -30,7 +30,7 @@ reason = "Gray write and read pointers of each egress FIFO, one step at a time"
 [[crossing]]
 scheme = "synchroniser"
 from = ["*u_egress_fifo.u_accepted_count.gray_q*"]
-reason = "Gray count of beats accepted at the egress port, read by the migration slots"
+reason = "Gray count of beats accepted at the egress port, read by the migration slots. It steps once at a time, except at a FIFO clear, where the tx side zeroes it in one edge and several bits change together; the slots ignore the count from the core's clear request until cleared pulses, when its synchronized copy has settled, and the drain bench sweeps a tx reset over every FIFO position to check it"
 
 [[crossing]]
 scheme = "synchroniser"
