@@ -211,6 +211,7 @@ include formal/egress_room.mk
 -include ci.mk
 -include tb/netlist.mk
 -include tb/reset_netlist.mk
+include tb/drain_reset.mk
 
 ifneq ($(wildcard tb/bench.mk),)
 include tb/bench.mk
@@ -221,13 +222,11 @@ endif
 
 # Whole sign-off of the current releases, 1.3 for the base grade, 1.4 for
 # the speed grade, 1.5 on the tall outline and 1.6 with the 256x128 bank
-# memories: each layout to GDS with its hand-off views, the
-# earlier releases' final layouts and the resynthesized 1.2 netlist that the
-# [frozen] and equiv checks read (built in order: each stage reads the one
-# before), the project's own checks of the targets that the command does not
-# measure, the sign-off command, and last the timing reports on the sign-off
-# run's parasitics. signoff-1.2, signoff-1.1 and signoff-1.0 repeat the
-# earlier releases' own.
+# memories: each layout to GDS with its hand-off views, the project's own
+# checks of the targets that the command does not measure, the sign-off
+# command, and last the timing reports on the sign-off run's parasitics.
+# signoff-1.2, signoff-1.1 and signoff-1.0 repeat the earlier releases' own,
+# and build them as released only at the commit that the README names.
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_JOBS  ?= 4
 # --record writes the run's figures to runs/signoff.csv; --release applies
@@ -236,25 +235,25 @@ SIGNOFF_FLAGS ?=
 
 signoff: signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6
 
-signoff-1.3: gds eco-gds spare-gds rel12-gds rel12-synth rel13-pin-check rel13-gds rel13-handoff \
-             rel13-clock-report rel13-checks occ-pulse
+signoff-1.3: rel13-gds rel13-pin-check rel13-handoff rel13-clock-report rel13-checks occ-pulse drain-reset-check
 	signoff run $(REL13_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REL13_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory rel13-signoff-timing REL13_SIGNOFF_OUT=$(REL13_SIGNOFF_OUT)
 
 # Release 1.4 after 1.3, whose final layout its [frozen] check reads
-signoff-1.4: signoff-1.3 rel14-gds rel14-handoff rel14-clock-report rel14-checks
+signoff-1.4: signoff-1.3 rel14-gds rel14-handoff rel14-clock-report rel14-checks rel14-drain-reset
 	signoff run $(REL14_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REL14_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory rel14-signoff-timing REL14_SIGNOFF_OUT=$(REL14_SIGNOFF_OUT)
 
 # Release 1.5 reads 1.3's final layout and netlist for its [frozen] and
 # equivalence checks
-signoff-1.5: rel13-gds rel15-gds rel15-handoff rel15-clock-report rel15-checks
+signoff-1.5: rel13-gds rel15-gds rel15-handoff rel15-clock-report rel15-checks drain-reset-check
 	signoff run $(REL15_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REL15_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory rel15-signoff-timing REL15_SIGNOFF_OUT=$(REL15_SIGNOFF_OUT)
 
 # Release 1.6 reads 1.3's final layout for its [frozen] check, and its own
 # netlist and RTL for the rest
-signoff-1.6: rel13-gds rel16-gds rel16-handoff rel16-clock-report rel16-checks rel16-rtl-equiv rel16-wrapper-check
+signoff-1.6: rel13-gds rel16-gds rel16-handoff rel16-clock-report rel16-checks rel16-rtl-equiv rel16-wrapper-check \
+             rel16-drain-reset
 	signoff run $(REL16_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REL16_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory rel16-signoff-timing REL16_SIGNOFF_OUT=$(REL16_SIGNOFF_OUT)
 

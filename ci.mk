@@ -30,9 +30,10 @@ ci:
 	test $$failed -eq 0
 
 # Lock, design description, bench, mutants and coverage on the RTL of
-# release 1.3, the patched copy, and the case files of the models
+# release 1.3, the patched copy, the case files of the models, and the drain
+# across a tx reset
 ci-signoff:
-	$(MAKE) --no-print-directory rel13-source rel12-cases-check eco-cases-check
+	$(MAKE) --no-print-directory rel13-source rel12-cases-check eco-cases-check drain-reset-check
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci
 
 # Synthesis, floorplan, scan, placement and spare cells of one release of
@@ -49,16 +50,17 @@ ci-floorplan:
 	$(MAKE) --no-print-directory rel15-check-floorplan rel16-check-floorplan
 
 # The placed netlist against the 1.3 RTL, and 1.6's RTL against 1.3's with
-# its bank wrapper checked apart
+# its bank wrapper checked apart and the drain bench on it
 ci-equivalence:
 	$(REL13_FLOW) equivalence EQUIVALENCE_RTL="$(REL13_RTL)"
-	$(MAKE) --no-print-directory rel16-rtl-equiv rel16-wrapper-check
+	$(MAKE) --no-print-directory rel16-rtl-equiv rel16-wrapper-check rel16-drain-reset
 
-# The speed grade: its tick equal to 1.3's at the default, the locked bench
-# and the second bench on release 1.4's RTL at 918.6 ps, the proof of its
-# FIFO room flag, and the proof that the FIFO clears agree
+# The speed grade: its tick equal to 1.3's at the default, the locked bench,
+# the second bench and the drain bench on release 1.4's RTL at 918.6 ps, the
+# proof of its FIFO room flag, and the proof that the FIFO clears agree
 ci-grade:
-	$(MAKE) --no-print-directory core-tick-proof rel14-bench grade-tests egress-room-proof fifo-cleared-proof
+	$(MAKE) --no-print-directory core-tick-proof rel14-bench grade-tests rel14-drain-reset egress-room-proof \
+	  fifo-cleared-proof
 
 # Constraints of every mode on the placed design
 ci-early:

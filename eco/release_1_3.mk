@@ -24,7 +24,7 @@ REL13_FLOW = $(MAKE) --no-print-directory BUILD_DIR=$(REL13_DIR) RTL_FILES="$(RE
              CTS_INPUT_DB=$(REL13_DIR)/place_spares.odb FINAL_INPUT_DB=$(REL13_DIR)/leakage.odb \
              PIN_SOURCE_DEF=$(REL13_PINS)
 
-.PHONY: rel13-source rel13-synth rel13-place rel13-gds rel13-pin-table rel13-pin-check rel13-pictures rel13-gating rel13-clock-report rel13-clock-report-bad \
+.PHONY: rel13-source rel13-synth rel13-place rel13-gds rel13-pin-table rel13-pin-check rel13-pin-check-bad rel13-pictures rel13-gating rel13-clock-report rel13-clock-report-bad \
         rel13-checks rel13-handoff rel13-signoff-timing
 
 # Sources of release 1.3: a copy with the three patches applied in order
@@ -50,12 +50,22 @@ rel13-gds: rel13-source
 	$(REL13_FLOW) gds final-reports
 
 # The pin table that the 1.3 floorplan reads, written from release 1.2's
-# final layout; the committed table must be what the generator writes now
+# final layout (built as released at the commit that the README names)
 rel13-pin-table: rel12-gds
 	$(PYTHON) scripts/pin_table.py --def $(REL12_DIR)/final.def --out $(REL13_PINS)
 
-rel13-pin-check: rel12-gds
-	$(PYTHON) scripts/pin_table.py --def $(REL12_DIR)/final.def --check $(REL13_PINS)
+# The final layout's pins must be the table's
+rel13-pin-check: rel13-gds
+	$(PYTHON) scripts/pin_table.py --def $(REL13_DIR)/final.def --check $(REL13_PINS)
+
+# The same check on a copy of the final layout with one ingress pin moved a
+# track down: this target must fail
+REL13_PIN_BAD := $(REL13_DIR)/pins_bad.def
+
+rel13-pin-check-bad: rel13-gds
+	awk '/^    - in_tdata\[0\] / { moving = 1 } moving && /PLACED|FIXED/ { $$5 = $$5 - 288; moving = 0 } { print }' \
+	  $(REL13_DIR)/final.def > $(REL13_PIN_BAD)
+	$(PYTHON) scripts/pin_table.py --def $(REL13_PIN_BAD) --check $(REL13_PINS)
 
 rel13-clock-report: rel13-gds
 	$(REL13_FLOW) clock-report

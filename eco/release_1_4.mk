@@ -82,7 +82,7 @@ rel14-bench: $(REL14_SRC)/applied
 # with release 1.3's pins
 REL14_FLOW = $(MAKE) --no-print-directory BUILD_DIR=$(REL14_DIR) RTL_FILES="$(REL14_RTL)" \
              CTS_INPUT_DB=$(REL14_DIR)/place_spares.odb FINAL_INPUT_DB=$(REL14_DIR)/leakage.odb \
-             PIN_SOURCE_DEF=$(REL13_PINS) CORE_PERIOD_PS=$(REL14_PERIOD_PS) LAYOUT_SETTINGS=flow/settings_1_4.tcl LAYOUT_SCRIPTS="flow/hold_at_cause.tcl flow/ingress_hold_eco.tcl"
+             PIN_SOURCE_DEF=$(REL13_PINS) CORE_PERIOD_PS=$(REL14_PERIOD_PS) CORE_PERIOD_NS=$(REL14_PERIOD_NS) LAYOUT_SETTINGS=flow/settings_1_4.tcl LAYOUT_SCRIPTS="flow/hold_at_cause.tcl flow/ingress_hold_eco.tcl"
 
 .PHONY: rel14-synth rel14-place rel14-cts rel14-route rel14-gds
 

@@ -135,9 +135,8 @@ rel15-pictures: rel15-gds
 
 handoff: rel15-handoff
 
-# Insertion and skew of each fast domain after the tree stage, in every mode
-# at both corners, on the placement's estimates, against the aim of 335 ps
-REL15_TREE_AIM_PS := 335
+# Arrival at the port registers and skew of each fast domain after the tree
+# stage, in every mode at both corners, on the placement's estimates
 
 $(REL15_REPORTS)/tree/clock_sinks_%.tsv: $(REL15_DIR)/cts.odb flow/clock_report.tcl
 	@mkdir -p $(@D)
@@ -148,5 +147,5 @@ $(REL15_REPORTS)/tree/clock_sinks_%.tsv: $(REL15_DIR)/cts.odb flow/clock_report.
 .PHONY: rel15-clock-report-tree
 
 rel15-clock-report-tree: $(foreach item,$(MODE_CORNERS),$(REL15_REPORTS)/tree/clock_sinks_$(item).tsv) scripts/clock_report.py
-	$(PYTHON) scripts/clock_report.py $(REL15_REPORTS)/tree --latency-ps $(REL15_TREE_AIM_PS) \
-	  --skew-ps $(CLOCK_SKEW_PS) --out $(REL15_REPORTS)/tree/clock_report.txt
+	$(PYTHON) scripts/clock_report.py $(REL15_REPORTS)/tree $(CLOCK_REPORT_LIMITS) \
+	  --out $(REL15_REPORTS)/tree/clock_report.txt

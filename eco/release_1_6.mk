@@ -132,9 +132,8 @@ rel16-pictures: rel16-hold-causes
 
 handoff: rel16-handoff
 
-# Insertion and skew of each fast domain after the tree stage, in every mode
-# at both corners, on the placement's estimates, against the aim of 335 ps
-REL16_TREE_AIM_PS := 335
+# Arrival at the port registers and skew of each fast domain after the tree
+# stage, in every mode at both corners, on the placement's estimates
 
 $(REL16_REPORTS)/tree/clock_sinks_%.tsv: $(REL16_DIR)/cts.odb flow/clock_report.tcl
 	@mkdir -p $(@D)
@@ -143,5 +142,5 @@ $(REL16_REPORTS)/tree/clock_sinks_%.tsv: $(REL16_DIR)/cts.odb flow/clock_report.
 	  $(call run_pnr,flow/clock_report.tcl,$(@D)/clock_report_$*.log)
 
 rel16-clock-report-tree: $(foreach item,$(MODE_CORNERS),$(REL16_REPORTS)/tree/clock_sinks_$(item).tsv) scripts/clock_report.py
-	$(PYTHON) scripts/clock_report.py $(REL16_REPORTS)/tree --latency-ps $(REL16_TREE_AIM_PS) \
-	  --skew-ps $(CLOCK_SKEW_PS) --out $(REL16_REPORTS)/tree/clock_report.txt
+	$(PYTHON) scripts/clock_report.py $(REL16_REPORTS)/tree $(CLOCK_REPORT_LIMITS) \
+	  --out $(REL16_REPORTS)/tree/clock_report.txt

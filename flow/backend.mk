@@ -10,7 +10,8 @@ FINAL_GDS       := $(BUILD_DIR)/final.gds
 BACKEND_COMMON  := $(FLOW_COMMON) flow/checks.tcl flow/backend.tcl $(wildcard tools/hooks/*.tcl) $(LAYOUT_SCRIPTS)
 CORNERS         := SS FF
 MODE_CORNERS    := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner)))
-CLOCK_LATENCY_PS ?= 350
+CLOCK_SPINE_PS  ?= 350
+CLOCK_SPINE_TOLERANCE_PS ?= 5
 CLOCK_SKEW_PS   ?= 80
 
 GDS_LEFS        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -20,7 +21,7 @@ GDS_CELLS       := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_
 # The fakeram views have no layout
 GDS_ALLOW_EMPTY := fake.*
 
-.PHONY: cts route eco leakage final gds clock-report clock-report-bad clock-report-gates-bad final-reports handoff handoff-views
+.PHONY: cts route eco spine leakage final gds clock-report clock-report-bad clock-report-gates-bad final-reports handoff handoff-views
 
 # $(call mode_of,MODE_CORNER) and $(call corner_of,MODE_CORNER)
 mode_of   = $(word 1,$(subst _, ,$(1)))
@@ -70,18 +71,33 @@ $(ECO_DB): $(BUILD_DIR)/eco_shift.odb
 
 eco: $(ECO_DB)
 
+# Both fast domains' port registers trimmed to the spine on the repaired
+# layout, by the threshold of the tree's pads alone, so the ECO rounds'
+# parasitics still hold
+SPINE_DB        := $(BUILD_DIR)/spine.odb
+
+$(STAMPS)/spine: FORCE | $(ECO_DB)
+	$(call stamp,$(ECO_DB) $(BUILD_DIR)/eco.spef $(BACKEND_COMMON) flow/spine_trim.tcl $(FLOW_SDC) $(CONSTRAINTS),$(STAGE_WORDS))
+
+$(SPINE_DB): $(STAMPS)/spine
+	SPINE_INPUT_DB=$(ECO_DB) SPINE_INPUT_SPEF=$(BUILD_DIR)/eco.spef SPINE_OUTPUT_DB=$@ \
+	  $(call run_pnr,flow/spine_trim.tcl,$(LOGS)/spine_trim.log)
+	@grep -E '^(core|tx) (before|after)' $(LOGS)/spine_trim.log
+
+spine: $(SPINE_DB)
+
 # Leakage recovery on the repaired layout, for a layout whose final stage
 # starts from it: swaps in functional mode, then the capture and shift
 # checks of those swaps, each taking back what its mode can't spare
 LEAKAGE_DB          := $(BUILD_DIR)/leakage.odb
 LEAKAGE_THRESHOLDS  ?= 300 200 150 100 70 50 40
 
-$(STAMPS)/leakage: FORCE | $(ECO_DB)
-	$(call stamp,$(ECO_DB) $(BUILD_DIR)/eco.spef $(BACKEND_COMMON) flow/leakage_recovery.tcl $(CONSTRAINTS),$(LEAKAGE_THRESHOLDS) $(STAGE_WORDS))
+$(STAMPS)/leakage: FORCE | $(SPINE_DB)
+	$(call stamp,$(SPINE_DB) $(BUILD_DIR)/eco.spef $(BACKEND_COMMON) flow/leakage_recovery.tcl $(CONSTRAINTS),$(LEAKAGE_THRESHOLDS) $(STAGE_WORDS))
 
 $(BUILD_DIR)/leakage_func.odb: $(STAMPS)/leakage
 	MODE=func MODE_SDC=constraints/func.sdc REPORT_DIR=$(REPORTS)/leakage LEAKAGE_THRESHOLDS="$(LEAKAGE_THRESHOLDS)" \
-	  LEAKAGE_INPUT_DB=$(ECO_DB) LEAKAGE_INPUT_SPEF=$(BUILD_DIR)/eco.spef LEAKAGE_OUTPUT_DB=$@ \
+	  LEAKAGE_INPUT_DB=$(SPINE_DB) LEAKAGE_INPUT_SPEF=$(BUILD_DIR)/eco.spef LEAKAGE_OUTPUT_DB=$@ \
 	  $(call run_pnr,flow/leakage_recovery.tcl,$(LOGS)/leakage_func.log)
 
 $(BUILD_DIR)/leakage_capture.odb: $(BUILD_DIR)/leakage_func.odb
@@ -153,8 +169,8 @@ $(REPORTS)/final/timing_%.txt: $(FINAL_DB) flow/timing_report.tcl
 	  MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) MODE_SDC=constraints/$(call mode_of,$*).sdc \
 	  $(call run_pnr,flow/timing_report.tcl,$(LOGS)/final_timing_$*.log)
 
-# Insertion delay and skew of each fast domain through its controller, in
-# every mode at both corners, on the final layout
+# Arrival at the port registers and skew of each fast domain through its
+# controller, in every mode at both corners, on the final layout
 $(REPORTS)/final/clock_sinks_%.tsv: $(FINAL_DB) flow/clock_report.tcl
 	STAGE_DB=$(FINAL_DB) PARASITICS=$(BUILD_DIR)/final.spef REPORT_DIR=$(@D) \
 	  MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) MODE_SDC=constraints/$(call mode_of,$*).sdc \
@@ -162,14 +178,21 @@ $(REPORTS)/final/clock_sinks_%.tsv: $(FINAL_DB) flow/clock_report.tcl
 
 CLOCK_SINKS := $(foreach item,$(MODE_CORNERS),$(REPORTS)/final/clock_sinks_$(item).tsv)
 
-clock-report: $(CLOCK_SINKS) scripts/clock_report.py
-	$(PYTHON) scripts/clock_report.py $(REPORTS)/final --latency-ps $(CLOCK_LATENCY_PS) \
-	  --skew-ps $(CLOCK_SKEW_PS) --out $(REPORTS)/final/clock_report.txt
+CLOCK_REPORT_LIMITS = --spine-ps $(CLOCK_SPINE_PS) --tolerance-ps $(CLOCK_SPINE_TOLERANCE_PS) --skew-ps $(CLOCK_SKEW_PS)
 
-# The same measurement against a limit of 100 ps, which no tree through the
-# controllers meets: this target must fail
+clock-report: $(CLOCK_SINKS) scripts/clock_report.py
+	$(PYTHON) scripts/clock_report.py $(REPORTS)/final $(CLOCK_REPORT_LIMITS) --out $(REPORTS)/final/clock_report.txt
+
+# The same measurement against a spine 50 ps later and one 50 ps earlier,
+# each of which finds every domain off in every mode: both must fail, so
+# this target fails only when both do
 clock-report-bad: $(CLOCK_SINKS) scripts/clock_report.py
-	$(PYTHON) scripts/clock_report.py $(REPORTS)/final --latency-ps 100 --skew-ps $(CLOCK_SKEW_PS)
+	@late=$$($(PYTHON) scripts/clock_report.py $(REPORTS)/final $(CLOCK_REPORT_LIMITS) \
+	  --spine-ps $$(($(CLOCK_SPINE_PS) + 50)) | grep -c 'port registers early'); \
+	early=$$($(PYTHON) scripts/clock_report.py $(REPORTS)/final $(CLOCK_REPORT_LIMITS) \
+	  --spine-ps $$(($(CLOCK_SPINE_PS) - 50)) | grep -c 'port registers late'); \
+	echo "clock-report-bad: $$late domains and modes early against a later spine, $$early late against an earlier one"; \
+	test $$late -ne 6 -o $$early -ne 6
 
 # With every clock gate back on the unsized ICGx1 of the RTL, the registers
 # behind the larger gated groups come after 350 ps: this target must fail
@@ -179,8 +202,7 @@ $(REPORTS)/final_unsized/clock_sinks_%.tsv: $(FINAL_DB) flow/clock_report.tcl
 	  $(call run_pnr,flow/clock_report.tcl,$(LOGS)/clock_report_unsized_$*.log)
 
 clock-report-gates-bad: $(REPORTS)/final_unsized/clock_sinks_func_SS.tsv scripts/clock_report.py
-	$(PYTHON) scripts/clock_report.py $(REPORTS)/final_unsized --latency-ps $(CLOCK_LATENCY_PS) \
-	  --skew-ps $(CLOCK_SKEW_PS) --modes func --corners SS
+	$(PYTHON) scripts/clock_report.py $(REPORTS)/final_unsized $(CLOCK_REPORT_LIMITS) --modes func --corners SS
 
 $(REPORTS)/final_clock.png: $(FINAL_DB) flow/clock_image.tcl
 	IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
@@ -260,6 +282,9 @@ $(HANDOFF_DIR)/sdc/%: constraints/%
 
 # The capture-pulse run on the final netlist goes along as evidence, so the
 # log is copied only after that run has passed
+# Each layout runs it in a folder of its own, so that layouts built side by
+# side never copy each other's log
+NETLIST_SIM_DIR ?= $(BUILD_DIR)/netlist_sim
 $(HANDOFF_DIR)/occ_netlist.log: occ-pulse-netlist
 	@mkdir -p $(@D)
 	cp $(NETLIST_SIM_DIR)/occ_netlist.log $@

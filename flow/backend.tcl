@@ -467,6 +467,28 @@ proc pad_until {net loads masters name_stem x y arrival_script target {overshoot
   return $pads
 }
 
+# Tries each of the given masters on each of the pads in turn, and keeps
+# the one that brings the measured arrival nearest the target. Returns the
+# gap that is left.
+proc trim_pads {pads masters arrival_script target} {
+  set gap [expr {$target - [uplevel #0 $arrival_script]}]
+  foreach pad $pads {
+    set best [[$pad getMaster] getName]
+    foreach candidate $masters {
+      $pad swapMaster [[ord::get_db] findMaster $candidate]
+      estimate_parasitics -placement
+      set after [expr {$target - [uplevel #0 $arrival_script]}]
+      if {abs($after) < abs($gap)} {
+        set best $candidate
+        set gap $after
+      }
+    }
+    $pad swapMaster [[ord::get_db] findMaster $best]
+  }
+  estimate_parasitics -placement
+  return $gap
+}
+
 # check_constrained for a built tree. Once port delays take a reference pin,
 # the timer lists input ports that drive nothing (unused bits of a bus) as
 # unconstrained endpoints; those start no path and are only reported here.
@@ -635,6 +657,67 @@ proc shut_in_instances {output} {
 set held_route_hook [file join [file dirname [file normalize [info script]]] .. tools hooks held_route.tcl]
 if {[file exists $held_route_hook]} {
   source $held_route_hook
+}
+
+# Instances of the registers on the paths of the given ports, as a dict of
+# names, by the timer's fan-in and fan-out; a hook gives the router's own
+# form of the two commands
+proc port_register_names {pattern} {
+  set names [dict create]
+  set inputs [get_ports $pattern -filter "direction == input"]
+  set outputs [get_ports $pattern -filter "direction == output"]
+  set pins {}
+  if {[llength $inputs] > 0} {
+    set pins [concat $pins [all_fanout -from $inputs -endpoints_only -flat]]
+  }
+  if {[llength $outputs] > 0} {
+    set pins [concat $pins [all_fanin -to $outputs -startpoints_only -flat]]
+  }
+  foreach pin $pins {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    dict set names [get_full_name [$pin instance]] 1
+  }
+  return $names
+}
+
+set port_registers_hook [file join [file dirname [file normalize [info script]]] .. tools hooks port_registers.tcl]
+if {[file exists $port_registers_hook]} {
+  source $port_registers_hook
+}
+
+# Clock pins of a tree's sinks that are registers on the given ports' paths
+proc port_register_sinks {root pattern} {
+  set names [port_register_names $pattern]
+  set sinks {}
+  foreach iterm [clock_sinks $root] {
+    set inst [$iterm getInst]
+    # The database escapes the brackets in a name, and the timer does not
+    set name [string map {\\ {}} [$inst getName]]
+    if {![[$inst getMaster] isBlock] && [dict exists $names $name]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] == 0} {
+    error "no register of $pattern behind [$root getName]"
+  }
+  return $sinks
+}
+
+# Mean late arrival at the given sinks of a tree, from the clock port that
+# feeds its controller's mux on one side (A clk_core or clk_tx, B scan_clk)
+proc port_sink_arrival {mux side port sinks} {
+  set pins [get_pins [list $mux/A2 $mux/B2]]
+  set_case_analysis [expr {$side eq "A"}] [get_pins $mux/A2]
+  set_case_analysis [expr {$side ne "A"}] [get_pins $mux/B2]
+  set sum 0.0
+  foreach iterm $sinks {
+    set sum [expr {$sum + [late_arrival [iterm_name $iterm]]}]
+  }
+  set mean [expr {$sum / [llength $sinks] - [get_property [get_ports $port] arrival_max_rise]}]
+  unset_case_analysis $pins
+  return $mean
 }
 
 # Clock gates whose test enable is the scan_en port, through buffers

@@ -33,9 +33,10 @@ set feeds {
   shift   {core scan_clk tx scan_clk}
 }
 set controllers {core u_occ_core tx u_occ_tx}
+set port_patterns {core in_* tx tx*}
 
 set table [open $out/clock_sinks_${mode}_${corner}.tsv w]
-puts $table [join {domain mode corner port sink kind late_rise_ps early_rise_ps slew_ps} "\t"]
+puts $table [join {domain mode corner port sink kind port_register late_rise_ps early_rise_ps slew_ps} "\t"]
 foreach {domain port} [dict get $feeds $mode] {
   set controller [dict get $controllers $domain]
   set root [clock_root_net $controller]
@@ -48,6 +49,10 @@ foreach {domain port} [dict get $feeds $mode] {
   }
   if {[llength $sinks] == 0} {
     error "no sinks behind $controller"
+  }
+  set port_registers [dict create]
+  foreach iterm [port_register_sinks $root [dict get $port_patterns $domain]] {
+    dict set port_registers [iterm_name $iterm] 1
   }
   set port_pin [get_ports $port]
   set port_late [get_property $port_pin arrival_max_rise]
@@ -73,7 +78,8 @@ foreach {domain port} [dict get $feeds $mode] {
       set early [format %.1f [expr {$early - $port_early}]]
       set slew [format %.1f [get_property $pin slew_max_rise]]
     }
-    puts $table [join [list $domain $mode $corner $port $pin_name $kind $late $early $slew] "\t"]
+    set on_port [expr {[dict exists $port_registers $pin_name] ? "yes" : "no"}]
+    puts $table [join [list $domain $mode $corner $port $pin_name $kind $on_port $late $early $slew] "\t"]
   }
 }
 close $table

@@ -256,42 +256,57 @@ foreach {controller root} [list u_occ_core $core_root u_occ_tx $tx_root] {
   set y [microns $y]
   set func_mean [mux_mean_arrival $root $mux_name A]
   set shift_mean [mux_mean_arrival $root $mux_name B]
-  if {$shift_mean < $func_mean} {
-    set late_side A
+  set excess [dict get $feed_shift_excess_ps $controller]
+  if {$shift_mean < $func_mean + $excess} {
+    set early_side B
     set input $scan_input
     set name clkpad_${controller}_scan
+    set target [expr {$func_mean + $excess}]
   } else {
-    set late_side B
+    set early_side A
     set input [$mux findITerm A1]
     set name clkpad_${controller}_pll
+    set target [expr {$shift_mean - $excess}]
   }
-  set early_side [expr {$late_side eq "A" ? "B" : "A"}]
   set pads [pad_until [$input getNet] [list $input] $feed_masters $name $x $y \
-    [list mux_mean_arrival $root $mux_name $early_side] [mux_mean_arrival $root $mux_name $late_side] \
-    $feed_overshoot]
+    [list mux_mean_arrival $root $mux_name $early_side] $target $feed_overshoot]
   set tree_cells [concat $tree_cells $pads]
   puts [format "%s: %d pads, mean sink arrival %.1f ps from the PLL clock, %.1f ps from scan_clk" \
     $controller [llength $pads] [mux_mean_arrival $root $mux_name A] [mux_mean_arrival $root $mux_name B]]
 }
 
-# Transmit and register-port trees matched to the core tree
-# The transmit tree is short by nature. The specification has both fast
-# domains meet the spine at the same insertion, so a buffer chain right
-# after the controller makes up the difference in every mode. The register
-# port's tree gets the same against the core's shift insertion, so that the
-# shift paths between the two need no hold padding.
-set core_mean [mux_mean_arrival $core_root u_occ_core.u_mux.u_mux A]
-set core_shift_mean [mux_mean_arrival $core_root u_occ_core.u_mux.u_mux B]
-foreach {domain root mux_name side target} [list \
-    tx $tx_root u_occ_tx.u_mux.u_mux A $core_mean \
-    cfg $cfg_root u_cfg_clock_mux.u_mux B $core_shift_mean] {
+# Both fast trees to the spine
+# The chip's spine clocks its other blocks 350 ps after this block's clock
+# pins, and the port budgets count from there. A chain right after each
+# controller brings the mean arrival at the domain's port registers to it.
+# The chain comes after the mux, so it serves every mode alike. It aims
+# above the spine by what the estimate here overstates the routed tree, and
+# the layout's last stage trims it on the extracted wires.
+foreach {domain root mux_name ports port} [list \
+    core $core_root u_occ_core.u_mux.u_mux in_* clk_core \
+    tx $tx_root u_occ_tx.u_mux.u_mux tx* clk_tx] {
+  set sinks [port_register_sinks $root $ports]
+  set target [expr {$clock_spine_ps + [dict get $clock_spine_estimate_excess_ps $domain]}]
   lassign [[[$block findInst $mux_name] findITerm Y] getAvgXY] - x y
-  set pads [pad_until $root {} $pad_master clkpad_${domain}_root [microns $x] [microns $y] \
-    [list mux_mean_arrival $root $mux_name $side] $target]
+  set arrival [list port_sink_arrival $mux_name A $port $sinks]
+  set pads [pad_until $root {} $clock_spine_pad_masters clkpad_${domain}_spine [microns $x] [microns $y] \
+    $arrival $target]
+  trim_pads $pads $clock_spine_trim_masters $arrival $target
   set tree_cells [concat $tree_cells $pads]
-  puts [format "%s: %d pads after the controller, mean sink arrival %.1f ps against %.1f ps in the core" \
-    $domain [llength $pads] [mux_mean_arrival $root $mux_name $side] $target]
+  puts [format "%s: %d pads after the controller, %d port registers at %.1f ps from %s and %.1f ps from scan_clk, aim %.1f ps" \
+    $domain [llength $pads] [llength $sinks] [port_sink_arrival $mux_name A $port $sinks] $port \
+    [port_sink_arrival $mux_name B scan_clk $sinks] $target]
 }
+
+# Register-port tree matched to the core tree in shift
+# The shift paths between the two then need no hold padding.
+set core_shift_mean [mux_mean_arrival $core_root u_occ_core.u_mux.u_mux B]
+lassign [[[$block findInst u_cfg_clock_mux.u_mux] findITerm Y] getAvgXY] - x y
+set pads [pad_until $cfg_root {} $pad_master clkpad_cfg_root [microns $x] [microns $y] \
+  [list mux_mean_arrival $cfg_root u_cfg_clock_mux.u_mux B] $core_shift_mean]
+set tree_cells [concat $tree_cells $pads]
+puts [format "cfg: %d pads after the controller, mean sink arrival %.1f ps against %.1f ps in the core" \
+  [llength $pads] [mux_mean_arrival $cfg_root u_cfg_clock_mux.u_mux B] $core_shift_mean]
 
 puts "regions: [restore_regions $saved_regions [concat $tree_cells $port_buffers]] new cells joined a region"
 detailed_placement

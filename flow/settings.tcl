@@ -112,10 +112,29 @@ set cts_before_repair_scripts {}
 set ingress_hold_margin {}
 
 # Clock trees: the cells that may pad a controller's earlier feed, and how far
-# a pad may pass the later one (empty: the tree's pad cell, and none past it
-# where the tree has gates)
-set feed_pad_masters {}
-set feed_pad_overshoot_ps {}
+# a pad may pass the later one (empty: the tree's pad cell alone, and none
+# past it where the tree has gates)
+set feed_pad_masters {
+  BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R
+  BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R
+}
+set feed_pad_overshoot_ps 2.0
+# Clock trees: how much earlier than the PLL clock routing brings scan_clk to
+# each controller's tree where the placement's estimate has them equal
+set feed_shift_excess_ps {u_occ_core 0.0 u_occ_tx 0.0}
+# Clock trees: the spine's arrival at the port registers of both fast
+# domains, how far the placement's estimate of that arrival lies above the
+# routed one (release 1.3's first layout with the pads), the cells that pad
+# a tree to it, and those that may then trim each pad
+set clock_spine_ps 350.0
+set clock_spine_estimate_excess_ps {core 22.0 tx 17.0}
+set clock_spine_pad_masters {
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+}
+set clock_spine_trim_masters {
+  BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R
+  BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_L
+}
 
 # Clock trees: a macro's clock lead on its drivers, by master, where it
 # differs from macro_clock_lead_ps, and the cells that may trim it

@@ -66,3 +66,8 @@ set eco_after_repair_scripts [list [file join [file dirname [file normalize [inf
 
 # Leakage recovery: a swap that takes an output past 300 ps of slew goes back
 set leakage_slew_aim_ps 300.0
+
+# Clock trees: the pair arrangement's estimates of the spine and of the
+# shift feed, from its first layout with the spine pads
+set clock_spine_estimate_excess_ps {core 0.0 tx 12.0}
+set feed_shift_excess_ps {u_occ_core 9.5 u_occ_tx 0.0}

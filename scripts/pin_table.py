@@ -49,7 +49,10 @@ def main():
         open(args.out, "w").write(written)
         print(f"pin_table: {len(pins)} pins written to {args.out}")
     if args.check:
-        if open(args.check).read() != written:
+        # A pin may be placed or fixed, as the stage that wrote the layout left it
+        def placed(text):
+            return re.sub(r"\+ (PLACED|FIXED) \(", "+ PLACED (", text)
+        if placed(open(args.check).read()) != placed(written):
             sys.exit(f"pin_table: {args.check} differs from the pins of {args.def_file}")
         print(f"pin_table: {args.check} holds the {len(pins)} pins of {args.def_file}")
     if not args.out and not args.check:
