@@ -660,18 +660,17 @@ if {[file exists $held_route_hook]} {
 }
 
 # Instances of the registers on the paths of the given ports, as a dict of
-# names, by the timer's fan-in and fan-out; a hook gives the router's own
-# form of the two commands
+# names
 proc port_register_names {pattern} {
   set names [dict create]
   set inputs [get_ports $pattern -filter "direction == input"]
   set outputs [get_ports $pattern -filter "direction == output"]
   set pins {}
   if {[llength $inputs] > 0} {
-    set pins [concat $pins [all_fanout -from $inputs -endpoints_only -flat]]
+    set pins [concat $pins [fanout_of -from $inputs -endpoints_only -flat]]
   }
   if {[llength $outputs] > 0} {
-    set pins [concat $pins [all_fanin -to $outputs -startpoints_only -flat]]
+    set pins [concat $pins [fanin_of -to $outputs -startpoints_only -flat]]
   }
   foreach pin $pins {
     if {[$pin is_top_level_port]} {
@@ -680,6 +679,16 @@ proc port_register_names {pattern} {
     dict set names [get_full_name [$pin instance]] 1
   }
   return $names
+}
+
+# The timer's fan-out and fan-in, with OpenSTA's options; the hook below
+# gives the router's own form
+proc fanout_of {args} {
+  return [all_fanout {*}$args]
+}
+
+proc fanin_of {args} {
+  return [all_fanin {*}$args]
 }
 
 set port_registers_hook [file join [file dirname [file normalize [info script]]] .. tools hooks port_registers.tcl]

@@ -68,7 +68,7 @@ foreach inst [macro_instances] {
     error "hold at cause: no clock buffer $name"
   }
   set drivers {}
-  foreach pin [get_fanin -to [get_pins [$inst getName]/*_in*] -flat -startpoints_only] {
+  foreach pin [fanin_of -to [get_pins [$inst getName]/*_in*] -flat -startpoints_only] {
     if {![get_property $pin is_port]} {
       set arrival [late_arrival [get_full_name $pin]]
       if {$arrival > -1e6 && $arrival < 1e6} {
@@ -353,11 +353,12 @@ puts "scan restitch: $removed repeaters that drove nothing removed"
 puts "scan restitch: hops to a later clock (over $scan_hop_tolerance_ps ps) $early_hops_before -> $early_hops_after"
 
 # Ingress hold cells
-# Each ingress port register takes one cell at its input, the first of the
-# ladder that brings its hold slack at FF to the ladder's margin (the tree
-# stage's, unless ingress_hold_margin gives one). The ladder rises by delay
-# at FF, and at each step takes the threshold with the least delay at SS for
-# it, since that delay comes off the input's setup.
+# Each ingress port register takes the cells of one rung at its input, the
+# first rung of the ladder that brings its hold slack at FF to the ladder's
+# margin (the tree stage's, unless ingress_hold_margin gives one). The ladder
+# rises by delay at FF, and at each step takes the cells with the least delay
+# at SS for it, since that delay comes off the input's setup. A rung of two
+# cells puts the second in front of the first.
 proc fast_hold_slack {pin} {
   set paths [find_timing_paths -path_delay min -corner FF -to [get_pins $pin]]
   if {[llength $paths] == 0} {
@@ -369,7 +370,7 @@ proc fast_hold_slack {pin} {
 estimate_parasitics -placement
 set ingress_pins {}
 foreach port [get_ports in_* -filter "direction == input"] {
-  foreach pin [get_fanout -from $port -flat -endpoints_only] {
+  foreach pin [fanout_of -from $port -flat -endpoints_only] {
     if {[get_property $pin is_port] || ![string match */D [get_full_name $pin]]} {
       continue
     }
@@ -382,26 +383,28 @@ set hold_cells [dict create]
 set rung 0
 set short $ingress_pins
 while {[llength $short] > 0 && $rung < [llength $ingress_hold_ladder]} {
-  set master [lindex $ingress_hold_ladder $rung]
+  set masters [lindex $ingress_hold_ladder $rung]
   set next {}
   foreach pin $short {
     if {[fast_hold_slack $pin] >= $ladder_margin} {
       continue
     }
-    if {[dict exists $hold_cells $pin]} {
-      set cell [dict get $hold_cells $pin]
-      $cell setDoNotTouch 0
-      $cell swapMaster [$db findMaster $master]
-      $cell setDoNotTouch 1
-    } else {
-      set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $pin] \
+    set cells [expr {[dict exists $hold_cells $pin] ? [dict get $hold_cells $pin] : {}}]
+    while {[llength $cells] < [llength $masters]} {
+      set load [expr {[llength $cells] == 0 ? [get_pins $pin] : [get_pins [[lindex $cells end] getName]/A]}]
+      set cell [insert_buffer -buffer_cell [lindex $masters [llength $cells]] -load_pins $load \
         -buffer_name hold_ingress -net_name hold_ingress_net]
       if {[catch {$cell getName}]} {
         set cell [$block findInst [get_full_name $cell]]
       }
-      $cell setDoNotTouch 1
-      dict set hold_cells $pin $cell
+      lappend cells $cell
     }
+    foreach cell $cells master $masters {
+      $cell setDoNotTouch 0
+      $cell swapMaster [$db findMaster $master]
+      $cell setDoNotTouch 1
+    }
+    dict set hold_cells $pin $cells
     lappend next $pin
   }
   estimate_parasitics -placement
@@ -418,9 +421,13 @@ foreach pin $ingress_pins {
   }
 }
 set sizes [dict create]
-dict for {pin cell} $hold_cells {
-  dict incr sizes [[$cell getMaster] getName]
+set cell_count 0
+dict for {pin cells} $hold_cells {
+  foreach cell $cells {
+    dict incr sizes [[$cell getMaster] getName]
+    incr cell_count
+  }
 }
 puts [format "ingress hold cells: %d on %d port register inputs, %s, worst hold at FF %.1f ps, %d under the margin" \
-  [dict size $hold_cells] [llength $ingress_pins] [lsort -stride 2 [dict get $sizes]] $worst_fast $still_short]
+  $cell_count [llength $ingress_pins] [lsort -stride 2 [dict get $sizes]] $worst_fast $still_short]
 detailed_placement

@@ -23,7 +23,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   incr ingress_cells
   set endpoints {}
-  foreach pin [get_fanout -from [get_pins [$inst getName]/Y] -flat -endpoints_only] {
+  foreach pin [fanout_of -from [get_pins [$inst getName]/Y] -flat -endpoints_only] {
     if {[string match */D [get_full_name $pin]]} {
       lappend endpoints [get_full_name $pin]
     }

@@ -77,7 +77,7 @@ foreach inst [$block getInsts] {
 if {[llength $leakage_kept_endpoints] > 0} {
   set kept [dict create]
   set endpoints [get_pins $leakage_kept_endpoints]
-  foreach cell [get_fanin -to $endpoints -flat -only_cells] {
+  foreach cell [fanin_of -to $endpoints -flat -only_cells] {
     dict set kept [get_full_name $cell] 1
   }
   set free {}

@@ -20,16 +20,20 @@ set leakage_kept_endpoints {
 
 # Clock trees: hold at its cause
 # Macros clocked about 32 ps at SS ahead of the registers that drive them, from at most three buffers
-# up their leaf. Scan chains stitched again by clock arrival. One cell from the ladder at each ingress port
-# register, the smallest that meets the margin. With the causes fixed, the margins only need to cover
-# the change from estimates to extraction.
+# up their leaf. Scan chains stitched again by clock arrival. One rung from the ladder at each ingress
+# port register, the smallest that meets the margin. With the causes fixed, the margins only need to
+# cover the change from estimates to extraction.
+# Past one SLVT HB4, the ladder goes on with two SLVT cells rather than slower thresholds: at the
+# 35 ps or so that most inputs need at FF, two cells take about 57 ps at SS where an RVT HB4 takes 78.
 set cts_before_repair_scripts [list [file join [file dirname [file normalize [info script]]] hold_at_cause.tcl]]
 set macro_clock_lead_ps 32.0
 set macro_clock_max_levels 3
 set scan_hop_tolerance_ps 1.0
 set ingress_hold_ladder {
   HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
-  HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R
+  {HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL} {HB3xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL}
+  {HB3xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL} {HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL}
+  {HB4xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 }
 set cts_hold_margin 5.0
 

@@ -86,8 +86,16 @@ foreach {domain controller port ports} {core u_occ_core clk_core in_* tx u_occ_t
       lappend spine_pads $inst
     }
   }
+  # The controller's clock gate, which only the PLL clock passes, and the
+  # scan_clk feed buffer, where there is one, serve one mode too
+  foreach name [list $controller.u_gate.u_icg clkfeed_${controller}_scan] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend feed_pads $inst
+    }
+  }
   lassign [spine_arrivals $mux $port $sinks] func shift
-  puts [format "%s before: %.1f ps from %s, %.1f ps from scan_clk, %d feed and %d spine pads" \
+  puts [format "%s before: %.1f ps from %s, %.1f ps from scan_clk, %d feed cells and %d spine pads" \
     $domain $func $port $shift [llength $feed_pads] [llength $spine_pads]]
   trim_thresholds $feed_pads gap $mux $port $sinks
   trim_thresholds $spine_pads middle $mux $port $sinks
