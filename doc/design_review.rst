@@ -625,6 +625,38 @@ specification*, section Verification.
        writes straight, and the high half's write enable tied low
      - ``make rel16-wrapper-check`` and ``make rel16-wrapper-check-bad``,
        each bad copy with its own mismatch (run 30)
+   * - 55
+     - Releases 1.3 to 1.6: a migration's drain ended inside a tx reset.
+       The drain test read the accepted count while the FIFO's clear
+       zeroed it, and the zeroed count passed a recorded count of 34 to
+       64 modulo 64; a sample that mixed old and new Gray bits could pass
+       others
+     - medium
+     - The slots ignore the accepted count from the core's clear request
+       until ``cleared`` (``eco/drain_clear.patch``), so the drain ends at
+       the clear, after the reset. The crossing's reason names the jump
+     - ``make drain-reset-check``: a tx reset after a migration's pause,
+       swept over all 64 FIFO positions, fails at P 17 to 48 without the
+       mend and passes with it, on the RTL of every release (run 32)
+   * - 56
+     - Release 1.4: the hand-off's capture-pulse log was run at 1.3's
+       period, and the layouts' hand-offs shared one simulation folder
+     - minor
+     - The hand-off runs it at the grade's period, in a folder of each
+       layout's own
+     - ``occ_netlist.log`` of 1.4's hand-off, at 0.9186 ns (run 32)
+   * - 57
+     - Releases 1.3 to 1.6: the 350 ps insertion was held only as a
+       ceiling, so the port registers came 51 to 69 ps before the spine
+       and the chip had to pad the clock feeds
+     - high
+     - Each fast tree is padded after its controller until its port
+       registers' mean is 350 ps at SS, and trimmed on the extracted
+       wires; the clock report fails a domain 5 ps early or late in any
+       mode
+     - ``make rel13-clock-report`` and the others: every domain within
+       2 ps in every mode; ``clock-report-bad`` with the spine moved 50 ps
+       either way (run 32)
 
 The review of the budgets found no fault in the boundary budgets (ingress
 343 ps, egress 920 ps), the SRAM read paths at SS, hold at FF, the grid's

@@ -71,7 +71,7 @@ rel13-clock-report: rel13-gds
 	$(REL13_FLOW) clock-report
 
 # A gated group's registers behind gates one size too small must break the
-# 350 ps insertion budget: this target must fail
+# 80 ps skew: this target must fail
 rel13-clock-report-bad: rel13-gds
 	$(REL13_FLOW) clock-report-gates-bad
 

@@ -195,7 +195,8 @@ clock-report-bad: $(CLOCK_SINKS) scripts/clock_report.py
 	test $$late -ne 6 -o $$early -ne 6
 
 # With every clock gate back on the unsized ICGx1 of the RTL, the registers
-# behind the larger gated groups come after 350 ps: this target must fail
+# behind the larger gated groups come late enough to take clk_core's skew
+# past 80 ps: this target must fail
 $(REPORTS)/final_unsized/clock_sinks_%.tsv: $(FINAL_DB) flow/clock_report.tcl
 	STAGE_DB=$(FINAL_DB) PARASITICS=$(BUILD_DIR)/final.spef REPORT_DIR=$(@D) UNSIZED_GATES=1 \
 	  MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) MODE_SDC=constraints/$(call mode_of,$*).sdc \

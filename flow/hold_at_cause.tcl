@@ -391,7 +391,11 @@ while {[llength $short] > 0 && $rung < [llength $ingress_hold_ladder]} {
     }
     set cells [expr {[dict exists $hold_cells $pin] ? [dict get $hold_cells $pin] : {}}]
     while {[llength $cells] < [llength $masters]} {
-      set load [expr {[llength $cells] == 0 ? [get_pins $pin] : [get_pins [[lindex $cells end] getName]/A]}]
+      set load [get_pins $pin]
+      if {[llength $cells] > 0} {
+        [lindex $cells end] setDoNotTouch 0
+        set load [get_pins [[lindex $cells end] getName]/A]
+      }
       set cell [insert_buffer -buffer_cell [lindex $masters [llength $cells]] -load_pins $load \
         -buffer_name hold_ingress -net_name hold_ingress_net]
       if {[catch {$cell getName}]} {

@@ -151,6 +151,8 @@ set route_setup_repair 1
 set eco_setup_margin 0.0
 set eco_hold_margin 3.0
 set eco_after_repair_scripts {}
+# ECO: the hold margin of the ingress hold cells' steps (empty: the ECO's own)
+set ingress_eco_hold_margin {}
 
 # Leakage recovery: endpoints whose fan-in cones keep their threshold, and
 # the output slew in ps that a swapped cell may reach (empty: not checked)

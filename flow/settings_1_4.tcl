@@ -42,6 +42,14 @@ set cts_hold_margin 5.0
 # mend what routing left.
 set route_hold_margin -0.5
 set eco_hold_margin 2.0
+# ECO: with the spine-length tree the rounds' estimates of the ingress
+# inputs came out up to 10 ps better than the extracted wires, so setup
+# repair and the ingress hold ECO aim above zero
+set eco_setup_margin 14.0
+# ECO: the same estimates put the ingress inputs' hold at FF at least 6.5 ps
+# below the extracted figure (2 ps against 8.5 ps), so the ingress hold cells
+# step down to an estimate of -4 ps
+set ingress_eco_hold_margin -4.0
 
 # ECO: ingress hold cells taken to a lower threshold where their register misses setup
 set eco_after_repair_scripts [list [file join [file dirname [file normalize [info script]]] ingress_hold_eco.tcl]]

@@ -71,3 +71,7 @@ set eco_after_repair_scripts [list [file join [file dirname [file normalize [inf
 # leakage recovery had taken it from SLVT to RVT (332.4 ps on the flow's own extraction). A swap that
 # takes an output past 300 ps goes back.
 set leakage_slew_aim_ps 300.0
+
+# Clock trees: the row arrangement's estimate of the spine, from its first
+# layout with the spine pads
+set clock_spine_estimate_excess_ps {core 0.0 tx 17.0}
