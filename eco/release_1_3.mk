@@ -22,7 +22,7 @@ REL13_PINS     := eco/pins_1_2.def
 # The flow's own targets, run on the 1.3 build folder
 REL13_FLOW = $(MAKE) --no-print-directory BUILD_DIR=$(REL13_DIR) RTL_FILES="$(REL13_RTL)" \
              CTS_INPUT_DB=$(REL13_DIR)/place_spares.odb FINAL_INPUT_DB=$(REL13_DIR)/leakage.odb \
-             PIN_SOURCE_DEF=$(REL13_PINS)
+             PIN_SOURCE_DEF=$(REL13_PINS) LAYOUT_SETTINGS=flow/settings_1_3.tcl
 
 .PHONY: rel13-source rel13-synth rel13-place rel13-gds rel13-pin-table rel13-pin-check rel13-pin-check-bad rel13-pictures rel13-gating rel13-clock-report rel13-clock-report-bad \
         rel13-checks rel13-handoff rel13-signoff-timing
