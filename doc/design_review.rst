@@ -655,7 +655,7 @@ specification*, section Verification.
        wires; the clock report fails a domain 5 ps early or late in any
        mode
      - ``make rel13-clock-report`` and the others: every domain within
-       2 ps in every mode; ``clock-report-bad`` with the spine moved 50 ps
+       2.2 ps in every mode; ``clock-report-bad`` with the spine moved 50 ps
        either way (run 32)
 
 The review of the budgets found no fault in the boundary budgets (ingress

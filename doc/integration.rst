@@ -142,18 +142,20 @@ Release 1.3
 ===========
 
 Release 1.3 is a new layout of release 1.2's design that takes 1.2's place
-in the chip. Its function, registers, ID (0x0DB0_0102), ports, pins, pin
-order, outline, macro places and clocks are 1.2's, so neither the chip's
-floorplan nor its software changes. Its sign-off keeps 1.2's ports, pin
-shapes, pin order and outline, and proves the layout equal to 1.2's
-resynthesized netlist, register by register.
+in the chip. Its registers, ID (0x0DB0_0102), ports, pins, pin order,
+outline, macro places and clocks are 1.2's, so neither the chip's
+floorplan nor its software changes. Its function is 1.2's but for a
+migration whose drain meets a tx reset, which now resumes only after the
+reset's FIFO clear (*Cotinga-DQB specification*, section Slot sequence).
+Its sign-off keeps 1.2's ports, pin shapes, pin order and outline, and
+proves the layout equal to its own synthesized netlist.
 
 The change is clock gates on the register groups that load in few cycles:
 603 gates stop the clock of 7,623 of the block's 9,947 flops when
 their group does not load. On the workload at SS the standard cells take
-7.11 mW against 1.2's 15.05 mW, and the block 55.85 mW against
-63.79 mW, of which the macros' estimate is unchanged at 48.73 mW. Leakage
-is 1.441 mW against 1.4755 mW (run 22).
+7.15 mW against 1.2's 15.05 mW, and the block 55.89 mW against
+63.79 mW, of which the macros' estimate is 48.73 mW. Leakage
+is 1.439 mW against 1.4755 mW (run 32).
 
 A chip's test program sees the gates as follows. Every gate's test enable
 is the ``scan_en`` pin, so in shift every gate is open and the chains are
@@ -166,9 +168,9 @@ The spare cells of release 1.3 are its own, placed by the same rules as
 1.2's; their map is a hand-off view (``spare_map.csv``).
 
 Timing views, netlist, GDS, SPEF and the spare map of release 1.3 are in
-``build/cotinga_dqb_1_3/handoff`` (``make rel13-handoff``). Clock insertion
-at the port registers and the budgets of the sections below are 1.2's
-unless a table names run 22.
+``build/cotinga_dqb_1_3/handoff`` (``make rel13-handoff``). The budgets of
+the sections below are 1.2's, and the clock arrival at the port registers
+is that of section Clocks.
 
 
 Release 1.4, the speed grade
@@ -197,29 +199,16 @@ keeps 221.6 ps of the core period, 194 ps after the 27.6 ps of setup
 uncertainty. The bounds of one core period (resets and ``scan_en`` in
 func, the crossings) are 918.6 ps.
 
-.. table:: Release 1.4, late clock arrival at the port registers, func and capture, run 26, ps
+The port registers reach their clock at the spine's 350 ps at SS (section
+Clocks). Whole trees reach every sink by 381.8 ps (clk_core) and 355.8 ps (clk_tx) at SS with at most 75.7 ps of
+skew. Each ingress input has one or two hold cells in front of its
+register, so an input that arrives earlier than the minimum delay of 0 has
+no margin beyond the block's own.
 
-   ========  ======  =====  ==============  ==========================
-   Clock     Corner  Mean   Range           Padding to a 350 ps spine
-   ========  ======  =====  ==============  ==========================
-   clk_core  SS      291.0  284.9 to 297.1  59
-   clk_core  FF      183.0  179.2 to 188.8  about 37, scaled from SS
-   clk_tx    SS      292.5  291.1 to 294.0  57
-   clk_tx    FF      171.2  169.6 to 173.0  about 33, scaled from SS
-   ========  ======  =====  ==============  ==========================
-
-The ingress port registers are the 299 flops that take ``in_*``, and the
-clk_tx figures are the framers' output registers. Whole trees reach every
-sink by 306.6 ps (clk_core) and 318.0 ps (clk_tx, in shift) at SS with at
-most 44.1 ps of skew, and the macros' clock pins arrive 259 to 271 ps, ahead
-of the registers that drive them. Each ingress input has one hold cell in
-front of its register, so an input that arrives earlier than the minimum
-delay of 0 has no margin beyond the block's own.
-
-On the workload at SS the block takes 64.75 mW, of which 56.62 mW is the
-macros' estimate at 7/6 of the specification's figures, 8.12 mW the
-standard cells and 1.478 mW leakage. Static IR drop is 1.09% (6.86 mV)
-with the same M7 supply pins as release 1.3 (run 26).
+On the workload at SS the block takes 64.57 mW, of which 56.62 mW is the
+macros' estimate at 7/6 of the specification's figures, 7.95 mW the
+standard cells and 1.493 mW leakage. Static IR drop is 1.13% (7.1 mV)
+with the same M7 supply pins as release 1.3 (run 32).
 
 The timing views, netlist, GDS, SPEF and spare map of release 1.4 are in
 ``build/cotinga_dqb_1_4/handoff`` (``make rel14-handoff``), with every
@@ -276,34 +265,17 @@ height, channel 0 at the top. ``clk_core`` is at x 81.612 and ``scan_clk``
 at x 83.628, beside the die's middle, ``rst_core_n`` at x 70.620, and
 ``clk_tx`` over the east strip, above its controller.
 
-.. table:: Release 1.5, late clock arrival at the port registers, run 29, ps
+The port registers reach their clock at the spine's 350 ps at SS in every
+mode (section Clocks). Whole trees reach every sink by 381.4 ps (clk_core)
+and 352.9 ps (clk_tx) at SS in func, with 71.8 and 5.0 ps of skew; the
+cell banks' clock pins lead the registers that drive them by about 45 ps
+and the other macros by about 32 ps. The port budgets are release 1.3's in
+every mode.
 
-   ========  ======  =========  ==============  ==========  ==============
-   Clock     Corner  Func mean  Func range      Shift mean  Shift range
-   ========  ======  =========  ==============  ==========  ==============
-   clk_core  SS      281.2      275.0 to 284.7  282.5       276.3 to 286.1
-   clk_core  FF      170.9      166.5 to 173.4  170.8       166.5 to 173.3
-   clk_tx    SS      282.2      280.5 to 285.7  275.3       273.6 to 278.8
-   clk_tx    FF      166.4      165.0 to 168.8  163.2       161.8 to 165.6
-   ========  ======  =========  ==============  ==========  ==============
-
-The ingress port registers are the 298 flops that take ``in_*``, and the
-clk_tx figures are the 112 framers' output registers; capture gives func's
-figures. Each controller's two feeds are equal, so shift sees the same
-arrival as func within 7 ps. Whole trees reach every sink by 319.3 ps
-(clk_core, func) and 289.5 ps (clk_tx, func) at SS, with 73.0 and 9.2 ps of
-skew; the cell banks' clock pins lead the registers that drive them by
-about 45 ps and the other macros by about 32 ps. The spine reaches the
-neighbours' port flops at 350 ps at SS, so the chip should pad the block's
-clk_core feed by about 69 ps and its clk_tx feed by about 68 ps at SS, as
-section Clocks explains for release 1.3. The port budgets are release
-1.3's in every mode.
-
-On the workload at SS the block takes 55.84 mW, of which 48.74 mW is the
-macros' estimate, 7.10 mW the standard cells and 1.442 mW leakage, the
-same as release 1.3 within 0.01 mW. Static IR drop is 0.60% (3.8 mV) over
-the M7 supply pins (run 28). Setup at SS is +40.4 ps and hold at FF
-+6.4 ps in the sign-off of run 28.
+On the workload at SS the block takes 55.90 mW, of which 48.74 mW is the
+macros' estimate, 7.16 mW the standard cells and 1.454 mW leakage.
+Static IR drop is 0.66% (4.1 mV) over the M7 supply pins (run 32). Setup at SS is
++33.2 ps and hold at FF +6.6 ps in the sign-off of run 32.
 
 The timing views, netlist, GDS, SPEF and spare map of release 1.5 are in
 ``build/cotinga_dqb_1_5/handoff`` (``make rel15-handoff``), every timing
@@ -338,24 +310,21 @@ The low half of bank b holds cell bits 127:0 and the high half bits
 power is 21.2 mW against 17.2 mW in release 1.3. The wrapper adds no
 register, so the latency and the port budgets are 1.3's.
 
-On the workload at SS the block takes 70.78 mW, of which 63.33 mW is the
-macros' estimate, 7.45 mW the standard cells and 1.96 mW leakage, against
-55.85 mW (48.73, 7.12 and 1.44 mW) for release 1.3. The macros' share
+On the workload at SS the block takes 71.04 mW, of which 63.33 mW is the
+macros' estimate, 7.72 mW the standard cells and 1.973 mW leakage, against
+55.89 mW (48.73, 7.15 and 1.439 mW) for release 1.3. The macros' share
 rises by 14.6 mW: 4.0 mW from the stated figures and the rest from the
 memory views' own clock energy (1.345 pJ an edge) and leakage, which the
 kit gives every memory size alike, so a chip's own power figures for
-these memories should replace that part. Static IR drop is 0.97% (6.1 mV)
-over the M7 supply pins, against 0.94% for 1.3, with the worst point
-beside the east link and table column (run 30).
+these memories should replace that part. Static IR drop is 0.94% (5.9 mV)
+over the M7 supply pins, against 0.94% for 1.3 (run 32).
 
-Whole trees reach every sink by 321.9 ps (clk_core, func) and 297.8 ps
-(clk_tx, func) at SS, with 65.3 and 7.5 ps of skew, and by 303.0 ps and
-290.8 ps in shift. The 16 bank clock pins lead the registers that drive
-them by about 25 ps at SS. The port registers' arrivals differ from 1.3's
-by the layout, and the sign-off command holds every port to 1.3's budgets
-in every mode. A chip that pads its clock feeds to a 350 ps spine should
-take the arrivals from 1.6's own timing views rather than from the table
-of section Clocks.
+Whole trees reach every sink by 370.5 ps (clk_core) and 350.6 ps (clk_tx)
+at SS in func, with 62.5 and 3.6 ps of skew. The 16 bank clock pins lead
+the registers that drive them by about 25 ps at SS. The port registers
+reach their clock at the spine's 350 ps at SS in every mode (section
+Clocks), and the sign-off command holds every port to 1.3's budgets in
+every mode.
 
 The timing views, netlist, GDS, SPEF and spare map of release 1.6 are in
 ``build/cotinga_dqb_1_6/handoff`` (``make rel16-handoff``), every timing
@@ -375,42 +344,35 @@ Pin           Frequency   Source                                       Relation
 ============  ==========  ===========================================  ==================================
 
 Inside the block each fast clock passes its own clock controller and a
-tree built to reach every sink within 350 ps of the pin at SS, with at most
-80 ps skew, in every mode. In run 13 the latest clk_core sink (a cell bank
-macro's clock pin) is at 318.0 ps at SS with 31.9 ps skew, and the latest
-clk_tx sink at 301.6 ps with 5.2 ps skew. The clk_cfg tree has no insertion
-target.
+tree that brings it to the block's port registers 350 ps after the pin at
+SS, in every mode, so that they meet the chip's spine. The port registers
+are the flops that take an input pin or drive an output pin through logic
+alone: 314 on clk_core (the ingress and its feedback) and 164 on clk_tx
+(the framers' ports). The clock report holds their mean late arrival at SS
+within 5 ps of 350 ps in every mode, and every sink of a domain within
+80 ps of the others. The clk_cfg tree has no insertion target.
 
-For the chip, the arrival that counts is the one at the port registers, the
-flops that take an input pin or drive an output pin through logic alone.
-We traced them in the final netlist of run 13 (314 on clk_core and 164 on
-clk_tx, as the sign-off command counts them) and took their late arrival
-from the per-sink tables of its clock report. Capture gives the same
-figures as func.
+.. table:: Mean late clock arrival at the port registers, run 32, ps
 
-.. table:: Late clock arrival at the port registers, func and capture, run 13, ps
+   =======  ========  =====  ======  =====  ======
+   Release  Clock     SS     SS      FF     FF
+                      func   shift   func   shift
+   =======  ========  =====  ======  =====  ======
+   1.3      clk_core  351.0  350.6   212.6  211.8
+   1.3      clk_tx    348.1  348.9   203.3  200.7
+   1.4      clk_core  351.3  348.5   212.1  207.1
+   1.4      clk_tx    348.3  348.1   204.0  201.8
+   1.5      clk_core  351.4  352.2   217.9  218.3
+   1.5      clk_tx    350.2  349.0   205.4  203.7
+   1.6      clk_core  350.7  348.7   216.2  216.3
+   1.6      clk_tx    349.1  349.2   202.0  199.9
+   =======  ========  =====  ======  =====  ======
 
-   ========  ======  =====  ==============  ==============================
-   Clock     Corner  Mean   Range           Padding to a 350 ps spine
-   ========  ======  =====  ==============  ==============================
-   clk_core  SS      293.7  286.8 to 297.6  56
-   clk_core  FF      175.8  169.1 to 179.0  about 34, scaled from SS
-   clk_tx    SS      299.3  297.3 to 301.6  51
-   clk_tx    FF      171.9  169.8 to 174.0  about 29, scaled from SS
-   ========  ======  =====  ==============  ==============================
-
-The spine reaches the traffic manager's and the framers' port flops at
-350 ps at SS, 51 to 56 ps after the block's port registers. The port
-budgets assume both ends of a port clocked together, so an early block
-clock costs the neighbour that much on the setup of every block input and
-on the hold of every block output, and the chip should pad the block's
-clk_core feed by about 56 ps and its clk_tx feed by about 51 ps at SS. The
-pad delays a whole domain, and the crossings inside are bounded without
-clock latency, so the block's own timing does not change. A buffer pad
-scales with the corner about as the tree does (about 34 and 29 ps at FF),
-which the chip team must check against the spine's FF arrival. In shift the
-port registers see ``scan_clk`` 7 to 11 ps earlier than the PLL clocks in
-func, which needs no padding against the 5 ns test budgets.
+Capture gives func's figures. The chip needs no pad on the block's clock
+feeds: its spine and the block's port registers meet at 350 ps at SS, and
+the port budgets of section Timing count from there. At FF the port
+registers see their clock at 200 to 218 ps, which the chip team checks
+against the spine's own arrival at FF.
 
 
 Pins
@@ -880,4 +842,5 @@ What is estimated
   (run 16).
 * The macros' power, and with it the total power and the IR drop.
 * The clock insertion by segment, of which only the routed totals are
-  measured, and the padding at FF, which assumes the pad scales as the tree.
+  measured, and the spine's arrival at FF, which the block's figures at FF
+  do not fix.

@@ -2,9 +2,12 @@
 Cotinga-DQB releases
 =====================
 
-Every release of Cotinga-DQB so far is still built from this tree. The
-sources of release 1.0 stay in ``rtl/`` and ``model/`` as they were
-released. ``tb/`` is 1.0's bench with the core clock's period and cycles
+This tree builds the current layouts of releases 1.3, 1.4, 1.5 and 1.6
+(section Current layouts). Releases 1.0 to 1.2, and the first layouts of
+1.3 to 1.6, are built as released by ``make signoff`` at commit 17bc76b;
+their ECO, spare-cell and metal-change scripts stay in ``eco/`` and
+``flow/``, outside the build and CI. The sources of release 1.0 stay in
+``rtl/`` and ``model/`` as they were released. ``tb/`` is 1.0's bench with the core clock's period and cycles
 per microsecond taken from plusargs, whose defaults are the released
 values. Two of its margins are now derived from them and moved slightly
 (the resume margin of one tick plus 100 ns is 1,100.02 ns, and the pause
@@ -13,9 +16,9 @@ applies to a copy of those sources. The layouts of releases 1.1 and 1.2
 are ECOs on the layout before them, releases 1.3 and 1.4 are new
 layouts with 1.2's pins, release 1.5 is a new layout on a taller
 outline with 1.2's pin order, and release 1.6 a new layout with 1.2's pins
-and other bank memories, so building a later release never changes an
-earlier one. In run 20 a clean build of release 1.2's commit gave the final
-DEF of every earlier layout with the same SHA-256 sum as the builds before
+and other bank memories, so building a later release never changed an
+earlier one. In run 31 a clean build of commit 17bc76b gave the final DEF
+of every layout up to then with the same SHA-256 sum as the builds before
 it.
 
 ===========  ============  ===============  ========  ====================================
@@ -36,10 +39,77 @@ Release      ID            Commit           Run       Change
 1.6          0x0DB0_0102   17bc76b          30, 31    release 1.3's function with two
                                                       256x128 memories per cell bank, on
                                                       1.3's outline and pins
+1.3 to 1.6   0x0DB0_0102   this commit      32, 33    current layouts: the drain held
+                                                      through a FIFO clear, both fast
+                                                      trees to the 350 ps spine
 ===========  ============  ===============  ========  ====================================
 
 The run records in ``runs/`` hold the report lines behind each figure
-below.
+below. Sections Release 1.0 to Release 1.6 describe each release as first
+laid out, at its own commit.
+
+
+Current layouts
+===============
+
+Releases 1.3, 1.4, 1.5 and 1.6 keep their function, ports, pins, pin
+order, outline, register map and ID, and each has a new layout with two
+changes:
+
+* A migration whose drain meets a tx reset resumes only after the reset's
+  FIFO clear. The slots ignore the accepted count from the core's clear
+  request until ``cleared``, since the clear zeroes it in one edge
+  (``eco/drain_clear.patch``, after ``eco/clock_gating.patch``, so every
+  release takes it). ``make drain-reset-check`` sweeps a tx reset over all
+  64 FIFO positions, on the RTL of each release, and fails on the
+  unmended sources at positions 17 to 48.
+* Both fast trees bring the port registers their clock at the chip's
+  350 ps spine at SS in every mode (*Cotinga-DQB specification*, section
+  Insertion delay). The tree stage puts a buffer chain after each
+  controller, and ``flow/spine_trim.tcl`` sets the thresholds of the chain
+  and of the controllers' one-mode cells on the extracted wires. The chip
+  pads nothing.
+
+Release 1.4 needed more for its ingress inputs, which the longer tree's
+derate and the larger hold need at FF had taken to -14.5 ps: its ingress
+hold cells go on with two SLVT cells past one SLVT HB4, and its ECO rounds
+aim setup 14 ps above zero and step the hold cells down to a hold estimate
+of -4 ps, as their estimates lay that far from the extracted wires. The
+1.4 hand-off runs its capture-pulse check at 918.6 ps, and each layout's
+hand-off runs it in a folder of its own.
+
+Run 32 built the four layouts and signed each off with ``--record``, and
+run 33 is the release run of this commit. The figures below are run
+32's.
+
+==============================  ======================  ======================  ======================  ======================
+Figure                          Release 1.3             Release 1.4             Release 1.5             Release 1.6
+==============================  ======================  ======================  ======================  ======================
+Setup, func and capture, SS     +38.5 ps                +2.9 ps                 +33.2 ps                +32.1 ps
+Setup, shift, SS                +810.6 ps               +652.7 ps               +808.4 ps               +779.1 ps
+Hold, worst mode and corner     +9.9 ps (func FF)       +1.1 ps (func FF)       +6.6 ps (capture FF)    +2.5 ps (shift SS)
+Port registers, clk_core        351.0/350.6 ps          351.3/348.5 ps          351.4/352.2 ps          350.7/348.7 ps
+Port registers, clk_tx          348.1/348.9 ps          348.3/348.1 ps          350.2/349.0 ps          349.1/349.2 ps
+Skew, core and tx               39.7, 5.2 ps            75.7, 8.9 ps            71.9, 5.0 ps            62.5, 3.6 ps
+Static IR drop                  0.94%                   1.13%                   0.66%                   0.94%
+Placed instances                45,065                  42,123                  42,273                  43,047
+Power on the workload, SS       55.886 mW               64.569 mW               55.899 mW               71.044 mW
+Standard cells                  7.154 mW                7.948 mW                7.164 mW                7.716 mW
+Leakage                         1.4387 mW               1.4933 mW               1.4539 mW               1.9727 mW
+==============================  ======================  ======================  ======================  ======================
+
+Building the current layouts
+----------------------------
+
+``make signoff`` builds the four layouts, their hand-off views and
+checks, and signs them off in turn. Release 1.3's [frozen] check reads
+its own floorplan, whose pins come from the committed table of 1.2's
+(``eco/pins_1_2.def``), and ``make rel13-pin-check`` holds the final
+layout's pins to that table (``rel13-pin-check-bad`` must fail). Its
+equivalence check reads its own synthesized netlist. ``make
+drain-reset-check``, ``rel14-drain-reset`` and ``rel16-drain-reset`` run
+the drain bench on each release's RTL (1.5 has 1.3's), and ``make
+drain-reset-check-bad`` and ``clock-report-bad`` must fail.
 
 
 Release 1.0
@@ -788,6 +858,31 @@ Closed in release 1.6
 Open items and known weaknesses
 ===============================
 
+The lists by release were written for the first layouts; what they say of
+a layout's figures holds for those layouts, and the list below for the
+current ones.
+
+Open in the current layouts
+---------------------------
+
+* Release 1.4's ingress inputs close at +2.9 ps only with two SLVT hold
+  cells on most inputs, registers on SLVT, and ECO rounds that aim 14 ps
+  of setup and a hold estimate of -4 ps, the error of the rounds'
+  estimates against the extracted wires in run 32. A layout that moves
+  that error can miss again.
+* The spine is matched at SS in the block's own timing. At FF the port
+  registers see their clock at 200 to 218 ps, and the chip's spine arrival
+  there is not known here.
+* Sign-off counts the port budgets from the mean of all registers, midway
+  between early and late, which the sign-off command computes itself; the
+  clock report holds the port registers' late mean to the spine.
+* The drain bench applies one reset timing (1.5 us, 500 core cycles after
+  the pause) to one migration (ONU 5 from channel 1 to 3), swept over the
+  FIFO position, and measures the resume from the reset pin, since the
+  clear's end cannot be seen at the ports.
+* The hold-cause, class-timing and macro-margin tables of 1.4, 1.5 and 1.6
+  were made on their first layouts and were not repeated.
+
 Open in release 1.6
 -------------------
 
@@ -1028,7 +1123,7 @@ What CI covers
 ``make ci`` runs six steps, each even after an earlier one failed, and
 counts them. These are the sign-off command's lock, design, bench, mutant
 and coverage checks on release 1.3's sources with the case files of 1.1
-and 1.2, the flows of releases 1.3, 1.5 and 1.6 (one of each macro
+and 1.2, the drain bench on the RTL of 1.3, 1.4 and 1.6, the flows of releases 1.3, 1.5 and 1.6 (one of each macro
 arrangement, since the layouts share their scripts) through placement and
 spare cells with the constraint files checked against 1.3's, the floorplan
 checks of those three, the equivalence of 1.3's placed netlist with its
@@ -1040,8 +1135,8 @@ FIFO clears, and the early sign-off run of 1.3's constraints.
 CI leaves the rest to ``make signoff``, which builds every final layout
 and checks timing at every corner on the sign-off parasitics, DRC, LVS, IR
 drop and power with its goals, the clock trees, [frozen] and equivalence
-(1.3 against release 1.2, 1.4 and 1.6 against 1.3's outline and pins and
-their own synthesized netlists, 1.5 against 1.3's ports, pin order and
-netlist), scan shift and capture pulses on the final
+(1.3 against its floorplan's pins and its own synthesized netlist, 1.4
+and 1.6 against 1.3's outline and pins and their own synthesized
+netlists, 1.5 against 1.3's ports, pin order and netlist), scan shift and capture pulses on the final
 netlists, the four-state reset, the hand-off views and the record check.
 The final layouts are built only there.

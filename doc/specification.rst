@@ -1042,6 +1042,15 @@ its natural insertion is about 200 ps. The missing delay is a buffer chain
 right after the controller, common to all modes. Tree buffers are LVT, and
 clock nets route on M4 to M7. The cfg tree has no insertion target.
 
+The spine is matched at the port registers, the flops on the paths of the
+``in_*`` ports for clk_core and of the ``tx*`` ports for clk_tx, since
+those are the ones the neighbours time against. Both trees get such a
+chain, which the tree stage sizes until the port registers' mean late
+arrival is 350 ps at SS, and which the layout's last stage trims by
+threshold on the extracted wires. The clock report fails a domain whose
+port registers' mean lies more than 5 ps from 350 ps in any mode, early or
+late, and one whose sinks spread over more than 80 ps at either corner.
+
 Clock gates (release 1.3)
 -------------------------
 
@@ -1890,9 +1899,10 @@ has a target that must fail on a bad input.
        its domain, and none reach the other domain.
        ``occ-pulse-netlist-bad`` expects three
    * - ``clock-report``
-     - Insertion and skew of each fast domain on the routed layout, per
-       mode and corner, against 350 ps at SS and 80 ps of skew.
-       ``clock-report-bad`` sets a limit of 100 ps
+     - Port registers' mean arrival and skew of each fast domain on the
+       routed layout, per mode and corner, against 350 ps at SS within
+       5 ps either way and 80 ps of skew. ``clock-report-bad`` moves the
+       spine 50 ps either way and expects every domain off in every mode
    * - ``check-floorplan-final``
      - The floorplan check on the final layout. The pin-side keep-outs are
        not judged there, because the route stage removes them before fill.
@@ -2015,6 +2025,14 @@ coverage 99.8% of lines and 99.2% of branches on its own RTL (run 30).
 Its RTL is proved equal to 1.3's outside the bank wrapper, and the wrapper
 gives 1.3's read data on 200,000 random accesses in lockstep (``make
 rel16-rtl-equiv``, ``make rel16-wrapper-check``).
+
+The current layouts of releases 1.3 to 1.6, with the drain held through a
+FIFO clear and both fast trees at the spine, give setup +38.5, +2.9, +33.2
+and +32.1 ps (func and capture), hold +9.9, +1.1, +6.6 and +2.5 ps, and
+45,065, 42,123, 42,273 and 43,047 placed cells, with the port registers
+within 2.2 ps of 350 ps at SS in every mode, line rate 100.00%, latency 11
+cycles, mutants 96.7% (control 100%) and coverage 99.8% of lines and
+99.2% of branches (run 32). The paragraphs above give the first layouts.
 
 The line rate is the lowest channel's share of framer-ready clk_tx cycles
 that carried a beat. Every bench run above passes with the testbench and

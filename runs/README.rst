@@ -280,3 +280,13 @@ slow corner in the modes named, in ps. Area is standard cells and taps.
      - 233 at the placement
      - 0
      - 7,085
+   * - 32 change round
+     - the drain held through a FIFO clear and both fast trees to the
+       350 ps spine in the layouts of 1.3 to 1.6, SIGNOFF PASS on each
+       with ``--record``
+     - +2.9 (1.4, SS, func and capture)
+     - 0
+     - +1.1 (1.4, FF)
+     - not judged
+     - 0
+     - 7,222 (1.3)
