@@ -39,7 +39,7 @@ Release      ID            Commit           Run       Change
 1.6          0x0DB0_0102   17bc76b          30, 31    release 1.3's function with two
                                                       256x128 memories per cell bank, on
                                                       1.3's outline and pins
-1.3 to 1.6   0x0DB0_0102   this commit      32, 33    current layouts: the drain held
+1.3 to 1.6   0x0DB0_0102   7c96637          32, 33    current layouts: the drain held
                                                       through a FIFO clear, both fast
                                                       trees to the 350 ps spine
 ===========  ============  ===============  ========  ====================================
@@ -79,8 +79,10 @@ of -4 ps, as their estimates lay that far from the extracted wires. The
 hand-off runs it in a folder of its own.
 
 Run 32 built the four layouts and signed each off with ``--record``, and
-run 33 is the release run of this commit. The figures below are run
-32's.
+run 33 is the release run at commit 7c96637: from a clean clone,
+``make signoff`` with the release bars rebuilt the four layouts, each
+final DEF equal to run 32's, and gave SIGNOFF PASS on all four with every
+record check passed. The figures below are run 32's.
 
 ==============================  ======================  ======================  ======================  ======================
 Figure                          Release 1.3             Release 1.4             Release 1.5             Release 1.6
@@ -865,11 +867,13 @@ current ones.
 Open in the current layouts
 ---------------------------
 
-* Release 1.4's ingress inputs close at +2.9 ps only with two SLVT hold
-  cells on most inputs, registers on SLVT, and ECO rounds that aim 14 ps
-  of setup and a hold estimate of -4 ps, the error of the rounds'
-  estimates against the extracted wires in run 32. A layout that moves
-  that error can miss again.
+* Release 1.4's ingress inputs close at +2.9 ps of setup and +1.1 ps of
+  hold at FF (``in_tdata[201]``) only with two SLVT hold cells on most
+  inputs, registers on SLVT, and ECO rounds that aim 14 ps of setup and a
+  hold estimate of -4 ps, from the error of the rounds' estimates against
+  the extracted wires in run 32. A layout that moves that error can miss
+  again.
+* Release 1.6's least hold is +2.5 ps, in shift at SS.
 * The spine is matched at SS in the block's own timing. At FF the port
   registers see their clock at 200 to 218 ps, and the chip's spine arrival
   there is not known here.

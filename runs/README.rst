@@ -290,3 +290,13 @@ slow corner in the modes named, in ps. Area is standard cells and taps.
      - not judged
      - 0
      - 7,222 (1.3)
+   * - 33 release
+     - the four current layouts from a clean clone, SIGNOFF PASS with the
+       release bars on 1.3, 1.4, 1.5 and 1.6, every final DEF equal to
+       run 32's
+     - +2.9 (1.4, SS)
+     - 0
+     - +1.1 (1.4, FF)
+     - not judged
+     - 0
+     - 7,222 (1.3)
