@@ -212,6 +212,7 @@ include formal/egress_room.mk
 -include tb/netlist.mk
 -include tb/reset_netlist.mk
 include tb/drain_reset.mk
+include tb/ingress_rate.mk
 
 ifneq ($(wildcard tb/bench.mk),)
 include tb/bench.mk
@@ -235,25 +236,28 @@ SIGNOFF_FLAGS ?=
 
 signoff: signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6
 
-signoff-1.3: rel13-gds rel13-pin-check rel13-handoff rel13-clock-report rel13-checks occ-pulse drain-reset-check
+signoff-1.3: rel13-gds rel13-pin-check rel13-handoff rel13-clock-report rel13-checks occ-pulse drain-reset-check \
+             ingress-rate-check
 	signoff run $(REL13_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REL13_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory rel13-signoff-timing REL13_SIGNOFF_OUT=$(REL13_SIGNOFF_OUT)
 
 # Release 1.4 after 1.3, whose final layout its [frozen] check reads
-signoff-1.4: signoff-1.3 rel14-gds rel14-handoff rel14-clock-report rel14-checks rel14-drain-reset
+signoff-1.4: signoff-1.3 rel14-gds rel14-handoff rel14-clock-report rel14-checks rel14-drain-reset \
+             rel14-ingress-rate
 	signoff run $(REL14_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REL14_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory rel14-signoff-timing REL14_SIGNOFF_OUT=$(REL14_SIGNOFF_OUT)
 
 # Release 1.5 reads 1.3's final layout and netlist for its [frozen] and
 # equivalence checks
-signoff-1.5: rel13-gds rel15-gds rel15-handoff rel15-clock-report rel15-checks drain-reset-check
+signoff-1.5: rel13-gds rel15-gds rel15-handoff rel15-clock-report rel15-checks drain-reset-check \
+             ingress-rate-check
 	signoff run $(REL15_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REL15_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory rel15-signoff-timing REL15_SIGNOFF_OUT=$(REL15_SIGNOFF_OUT)
 
 # Release 1.6 reads 1.3's final layout for its [frozen] check, and its own
 # netlist and RTL for the rest
 signoff-1.6: rel13-gds rel16-gds rel16-handoff rel16-clock-report rel16-checks rel16-rtl-equiv rel16-wrapper-check \
-             rel16-drain-reset
+             rel16-drain-reset rel16-ingress-rate
 	signoff run $(REL16_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(REL16_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory rel16-signoff-timing REL16_SIGNOFF_OUT=$(REL16_SIGNOFF_OUT)
 

@@ -30,10 +30,12 @@ ci:
 	test $$failed -eq 0
 
 # Lock, design description, bench, mutants and coverage on the RTL of
-# release 1.3, the patched copy, the case files of the models, and the drain
-# across a tx reset
+# release 1.3, the patched copy, the case files of the models, the drain
+# across a tx reset, and the ingress rate while the buffer fills with its
+# bad copies
 ci-signoff:
-	$(MAKE) --no-print-directory rel13-source rel12-cases-check eco-cases-check drain-reset-check
+	$(MAKE) --no-print-directory rel13-source rel12-cases-check eco-cases-check drain-reset-check \
+	  ingress-rate-check ingress-rate-check-bad
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci
 
 # Synthesis, floorplan, scan, placement and spare cells of one release of
@@ -50,17 +52,18 @@ ci-floorplan:
 	$(MAKE) --no-print-directory rel15-check-floorplan rel16-check-floorplan
 
 # The placed netlist against the 1.3 RTL, and 1.6's RTL against 1.3's with
-# its bank wrapper checked apart and the drain bench on it
+# its bank wrapper checked apart and the drain and ingress-rate benches on it
 ci-equivalence:
 	$(REL13_FLOW) equivalence EQUIVALENCE_RTL="$(REL13_RTL)"
-	$(MAKE) --no-print-directory rel16-rtl-equiv rel16-wrapper-check rel16-drain-reset
+	$(MAKE) --no-print-directory rel16-rtl-equiv rel16-wrapper-check rel16-drain-reset rel16-ingress-rate
 
 # The speed grade: its tick equal to 1.3's at the default, the locked bench,
-# the second bench and the drain bench on release 1.4's RTL at 918.6 ps, the
-# proof of its FIFO room flag, and the proof that the FIFO clears agree
+# the second bench, the drain bench and the ingress-rate bench on release
+# 1.4's RTL at 918.6 ps, the proof of its FIFO room flag, and the proof that
+# the FIFO clears agree
 ci-grade:
-	$(MAKE) --no-print-directory core-tick-proof rel14-bench grade-tests rel14-drain-reset egress-room-proof \
-	  fifo-cleared-proof
+	$(MAKE) --no-print-directory core-tick-proof rel14-bench grade-tests rel14-drain-reset rel14-ingress-rate \
+	  egress-room-proof fifo-cleared-proof
 
 # Constraints of every mode on the placed design
 ci-early:

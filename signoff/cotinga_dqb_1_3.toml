@@ -33,3 +33,11 @@ max = 11.290
 [[goal]]
 figure = "leakage_power_mw"
 max = 1.47549
+
+# The ingress rate while the buffer fills behind stalled framers, which stays
+# at one cell per two core cycles only while the four banks are used in turn
+[[extra_bench]]
+top = "ingress_rate_tb"
+files = ["tb/ingress_rate_tb.sv"]
+plusargs = ["+test=fill +seed=1", "+test=refill +seed=2", "+test=one_onu +seed=3"]
+timescale = "1ns/1ps"

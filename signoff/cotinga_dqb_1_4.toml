@@ -42,3 +42,11 @@ top = "cotinga_dqb_grade_tb"
 files = ["tests/grade/cotinga_dqb_grade_tb.sv"]
 plusargs = ["+test=stalled_framer +core_cycles_per_us=1088.64", "+test=count_strobes +core_cycles_per_us=1088.64"]
 timescale = "1ns/1ps"
+
+# The ingress rate while the buffer fills behind stalled framers, which stays
+# at one cell per two core cycles only while the four banks are used in turn
+[[extra_bench]]
+top = "ingress_rate_tb"
+files = ["tb/ingress_rate_tb.sv"]
+plusargs = ["+test=fill +seed=1", "+test=refill +seed=2", "+test=one_onu +seed=3"]
+timescale = "1ns/1ps"

@@ -16,3 +16,11 @@ gds = "build/cotinga_dqb_1_5/final.gds"
 start = "build/cotinga_dqb_1_3/final.def"
 keep = ["ports", "pin_order"]
 reason = "Release 1.5 is release 1.3's design on a new outline: its pins and the outline move, but the ports and their order along each edge must be 1.3's, so that a chip wires it as it wires 1.3."
+
+# The ingress rate while the buffer fills behind stalled framers, which stays
+# at one cell per two core cycles only while the four banks are used in turn
+[[extra_bench]]
+top = "ingress_rate_tb"
+files = ["tb/ingress_rate_tb.sv"]
+plusargs = ["+test=fill +seed=1", "+test=refill +seed=2", "+test=one_onu +seed=3"]
+timescale = "1ns/1ps"

@@ -21,3 +21,11 @@ gds = "build/cotinga_dqb_1_6/final.gds"
 start = "build/cotinga_dqb_1_3/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "Release 1.6 is release 1.3's function with other bank memories, taken by a chip in 1.3's place: the ports, their pin shapes, their order along each edge and the outline must be 1.3's."
+
+# The ingress rate while the buffer fills behind stalled framers, which stays
+# at one cell per two core cycles only while the four banks are used in turn
+[[extra_bench]]
+top = "ingress_rate_tb"
+files = ["tb/ingress_rate_tb.sv"]
+plusargs = ["+test=fill +seed=1", "+test=refill +seed=2", "+test=one_onu +seed=3"]
+timescale = "1ns/1ps"
