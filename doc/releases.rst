@@ -111,7 +111,11 @@ layout's pins to that table (``rel13-pin-check-bad`` must fail). Its
 equivalence check reads its own synthesized netlist. ``make
 drain-reset-check``, ``rel14-drain-reset`` and ``rel16-drain-reset`` run
 the drain bench on each release's RTL (1.5 has 1.3's), and ``make
-drain-reset-check-bad`` and ``clock-report-bad`` must fail.
+drain-reset-check-bad`` and ``clock-report-bad`` must fail. ``make
+ingress-rate-check``, ``rel14-ingress-rate`` and ``rel16-ingress-rate`` run
+the ingress-rate bench (*Cotinga-DQB specification*, section Testbench) the
+same way, and ``make ingress-rate-check-bad`` passes only when it catches
+every fault of ``tb/ingress_rate.faults`` on a copy of 1.3's sources.
 
 
 Release 1.0
@@ -886,6 +890,14 @@ Open in the current layouts
   clear's end cannot be seen at the ports.
 * The hold-cause, class-timing and macro-margin tables of 1.4, 1.5 and 1.6
   were made on their first layouts and were not repeated.
+* The ingress-rate bench sees the bank rotation only through the rate of
+  a fill behind stalled framers, after the channels have taken their own
+  cells. With framers running, a release queue may hold ``in_tready`` low
+  for a cycle, as section Flow control of *Cotinga-DQB specification*
+  allows, so no bench checks the rate there.
+* The specification derives HELD_LIMIT's bound of 1,022 from the two cells
+  that ``in_tready`` needs free, while a fill queues 1,023 cells and stops
+  with one free (the testbench's full run and the ingress-rate bench).
 
 Open in release 1.6
 -------------------
@@ -1127,7 +1139,8 @@ What CI covers
 ``make ci`` runs six steps, each even after an earlier one failed, and
 counts them. These are the sign-off command's lock, design, bench, mutant
 and coverage checks on release 1.3's sources with the case files of 1.1
-and 1.2, the drain bench on the RTL of 1.3, 1.4 and 1.6, the flows of releases 1.3, 1.5 and 1.6 (one of each macro
+and 1.2, the drain and ingress-rate benches on the RTL of 1.3, 1.4 and
+1.6 with the ingress-rate bench's bad copies, the flows of releases 1.3, 1.5 and 1.6 (one of each macro
 arrangement, since the layouts share their scripts) through placement and
 spare cells with the constraint files checked against 1.3's, the floorplan
 checks of those three, the equivalence of 1.3's placed netlist with its

@@ -1875,6 +1875,42 @@ checks that no control output is unknown once a reset has acted
 (``make reset-x``), and the other that each clock controller gives its
 two capture pulses and no more (``make occ-pulse``).
 
+A third bench, ``tb/ingress_rate_tb.sv``, checks the ingress rate while an
+empty buffer fills behind stalled framers. No cell is released during such
+a fill, so the free lists run down only by allocation. With the four banks
+used in turn they run down evenly, a pre-read address is ready to the last
+cell, and ``in_tready`` must be high in every odd cycle until 1,023 cells
+are queued and one is free (section Flow control). A rotation that
+favoured some banks would empty one of them about half way and then lose
+accept slots with hundreds of cells still free. The bench first gives each
+stalled channel the four cells that it takes (DEQUEUE_COUNT rises by four),
+so that their release falls before the fill. It drives the ports alone,
+and the sign-off configurations of 1.3 to 1.6 list it as an extra bench.
+``make ingress-rate-check`` runs it on release 1.3's RTL in the four-state
+simulator, and ``rel14-ingress-rate`` and ``rel16-ingress-rate`` on those
+of 1.4 and 1.6. ``make ingress-rate-check-bad`` applies each fault of
+``tb/ingress_rate.faults`` to a copy of 1.3's sources and passes only when
+every run fails on every copy with the failure that the table names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it does
+   * - fill
+     - One fill of 32-byte cells for random ONUs, offered back to back.
+       The gap between accepted cells must be exactly two core cycles, and
+       1,023 cells must be taken, with ENQUEUE_COUNT, the CHANNEL_DEPTH
+       registers and STATUS (one cell free) in agreement and no dequeue
+       during the fill
+   * - refill
+     - A fill, a drain that checks every beat in order per ONU and leaves
+       1,024 cells free, then a second fill from the drained lists, with
+       the same checks, and a second drain
+   * - one_onu
+     - A fill with every cell for one ONU, chosen by the seed
+
 Layout checks
 -------------
 
