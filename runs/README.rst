@@ -300,3 +300,13 @@ slow corner in the modes named, in ps. Area is standard cells and taps.
      - not judged
      - 0
      - 7,222 (1.3)
+   * - 34 ingress-rate bench
+     - benches and CI only, with a fill behind stalled framers at one cell
+       per two core cycles on the RTL of 1.3, 1.4 and 1.6 and the bank
+       rotation fault caught, and no layout changed
+     - not timed (runs 32 and 33 stand)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
