@@ -66,7 +66,10 @@ on 1.3, with the extra bench::
 
 The fault is not among the 50 mutants that the sign-off command draws, and
 the figures equal run 32's. Coverage stays at 99.8% of lines and 99.2% of
-branches.
+branches. In the working tree, the coverage checks of 1.4's and 1.6's
+configurations (``signoff run ... --only coverage``) ran the bench's three
+runs as extra runs, each ending in BENCH PASS (1.4's at 0.9186 ns), and
+passed at 99.8% and 99.2%.
 
 No layout, RTL or constraint changed, so the current layouts and their
 sign-off (runs 32 and 33) stand. The bench's author noted that the
